@@ -1,0 +1,318 @@
+Channel compressor specification
+================================
+
+The channel compressor takes the SRS channel estimate of one UE layer at a
+time and reduces it to eight delay taps for all eight beams, which it sends
+to the fronthaul packer as an 8-word report. The top, ``chcomp``, frames the
+ingest stream into layers and hands each layer to one of eight identical
+engines, ``chcomp_engine`` (``u_engine0`` to ``u_engine7``). Each engine
+transforms its layer from subbands to delays and picks the taps by greedy
+energy pursuit. The top quantizes the coefficients and formats the report.
+
+The block runs on one core clock, ``clk`` at 1,105.92 MHz (904.2 ps, nine
+times the 122.88 MHz carrier sample rate), and reads its configuration over
+APB on ``pclk`` at 100 MHz, which is asynchronous to ``clk``. The process is
+ASAP7. Every figure in this document that rests on an SRAM timing view is an
+estimate, because both SRAM shapes have only a typical view.
+
+Data
+----
+
+A sample is 32 bits, ``{I[15:0], Q[15:0]}``, both signed two's complement.
+A layer is a matrix ``x[b, n]`` of 8 beams by 32 subbands. It arrives as 64
+beats of 128 bits. Beat ``t`` (0 to 63) holds subband ``n = t / 2`` and
+polarization ``p = t % 2``, and bits ``[32k+31:32k]`` hold beam ``4p + k``.
+
+Operation
+---------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+After both resets and a write of 1 to ``CTRL.enable``, the top accepts
+layers on the ingest stream. The first layer goes to engine 0 and each next
+layer to the next engine in the fixed rotation 0, 1, ..., 7, 0, skipping
+engines whose ``MASK`` bit is 0. Dispatch waits for the chosen engine and
+never skips a busy one. For every layer it pushes the engine number and the
+layer's malformed flag into an order FIFO of 17 entries. ``result_merge``
+pops that FIFO and takes the result of the engine it names, so reports leave
+in ingest order whatever the mask does.
+
+An engine holds up to two layers: one in pursuit and one waiting or being
+transformed. It takes a beat every fourth cycle at most, so a layer takes 256
+cycles to enter an engine. Under sustained load an engine finishes a layer
+about every 4,200 cycles and the block sends a report about every 525 cycles.
+
+Framing
+~~~~~~~
+
+The top counts beats. Beat 64 always ends a layer. An ``ingest_last`` on an
+earlier beat ends the layer there, and the top sends the engine zero beats
+for the rest. A beat 64 without ``ingest_last`` still ends the layer, and the
+next beat starts a new one. Either case sets the layer's malformed flag.
+For example, a source that sends 65 beats with ``ingest_last`` on the 65th
+gives a malformed layer of beats 1 to 64 and a malformed one-beat layer,
+zero-filled, after which well-formed layers are reported normally.
+
+Transform
+~~~~~~~~~
+
+The engine computes, for each beam ``b`` and delay ``d = 4m + r`` (``m`` 0 to
+31, ``r`` 0 to 3)::
+
+    X[d, b] = sum over n of x[b, n] * exp(-j 2 pi n d / 128)
+
+as a pre-rotation followed by a 32-point FFT. The fixed-point steps below
+are exact, and the reference model repeats them bit for bit. ``rnd14(v)`` is
+``(v + 8192) >> 14`` with an arithmetic shift, applied to each component of
+a complex product, and every twiddle is ``W(k, N) = (round(16384 cos(2 pi k
+/ N)), round(-16384 sin(2 pi k / N)))``, rounded half away from zero.
+
+1. Pre-rotation: ``y[n] = rnd14(x[b, n] * W(n r, 128))``.
+2. Five radix-2 decimation-in-frequency stages ``s`` = 0 to 4 with span
+   ``h = 16 >> s``. In each group of ``2h`` values and for ``i`` = 0 to
+   ``h - 1``: ``a = v[i]``, ``c = v[i + h]``; then ``v[i] = a + c`` and
+   ``v[i + h] = rnd14((a - c) * W(i << s, 32))``. The output in position
+   ``k`` is ``Y[bitrev5(k)]`` and ``X[4m + r, b] = Y[m]``.
+3. Scaling by the layer's shift ``s`` (``SCALE``, 0 to 7): for ``s > 0`` each
+   component becomes ``(v + (1 << (s - 1))) >> s``, then it is saturated to
+   -32768 to 32767. A saturated component sets the layer's saturation flag.
+
+A multiply by ``W = (16384, 0)`` or ``(0, -16384)`` is exact in this
+arithmetic, so an implementation may skip it. No intermediate value exceeds
+22 signed bits (at most 32 x 46,341 in magnitude).
+
+Pursuit
+~~~~~~~
+
+Pursuit finds eight taps, one a pass. The residual of pass 1 is ``R1 = X``.
+Pass ``p`` (2 to 8) forms, for every delay and beam::
+
+    R_p[d, b] = sat16(R_(p-1)[d, b] - rnd14(c_(p-1),b * K[(d - d_(p-1)) mod 128]))
+
+where ``d_(p-1)`` and ``c_(p-1),b`` are the previous tap's delay and its
+coefficient for beam ``b``, and ``sat16`` saturates each component. A
+saturation here sets the layer's saturation flag. The kernel is the
+transform of a unit path::
+
+    K[D] = (1/32) * sum over n = 0..31 of exp(-j 2 pi n D / 128)
+
+held as 128 entries in Q2.14 (each component ``round(16384 x)``, half away
+from zero), so ``K[0] = (16384, 0)`` exactly and the chosen delay of the
+previous pass is left at exactly zero.
+
+The energy of a delay is ``E[d] = sum over b of (I^2 + Q^2)``, exact (35
+bits unsigned). Pass ``p`` picks ``d_p``, the delay of largest ``E``; on
+equal energy the lower delay wins. The coefficients of tap ``p`` are
+``c_p,b = R_p[d_p, b]``. A delay may be picked again in a later pass, when
+the subtraction of a neighbour's tap restores energy there. The receiver
+then adds all coefficients reported for that delay. An all-zero layer picks
+delay 0 in every pass, with zero coefficients.
+
+The strongest coefficient ``c_max`` is the one of largest ``I^2 + Q^2`` over
+all 64, taken in the order tap 0 to 7 and within a tap beam 0 to 7; on equal
+magnitude the first in that order wins. Its index is ``{tap[2:0], beam[2:0]}``.
+
+Quantizer
+~~~~~~~~~
+
+For each coefficient ``c`` the top forms ``P = I^2 + Q^2`` of ``c`` and
+``M = I^2 + Q^2`` of ``c_max``, and ``z = c * conj(c_max)``.
+
+The amplitude code is the number of ``j`` in 1 to 7 for which
+``65536 * P >= A_j * M``, with ``A_j = round(65536 * 10^(-(19.5 - 3(j - 1)) /
+10))``, rounded half away from zero:
+
+=====  ======  =====  =====  =====  =====  ======  ======
+j      1       2      3      4      5      6       7
+=====  ======  =====  =====  =====  =====  ======  ======
+dB     -19.5   -16.5  -13.5  -10.5  -7.5   -4.5    -1.5
+A_j    735     1467   2927   5841   11654  23253   46396
+=====  ======  =====  =====  =====  =====  ======  ======
+
+So code 7 is 0 dB, code 1 is -18 dB and code 0 is below -19.5 dB.
+
+The phase code is ``round(16 * angle(z) / (2 pi)) mod 16`` in this exact
+form. With ``u = |Re z|`` and ``v = |Im z|``, ``q`` is the number of ``T``
+in (13036, 43790, 98082, 329472), which are ``round(65536 tan(k pi / 16))``
+for k = 1, 3, 5, 7, for which ``65536 * v >= T * u``. Then the code is ``q``
+for ``Re >= 0, Im >= 0``; ``8 - q`` for ``Re < 0, Im >= 0``; ``8 + q`` for
+``Re < 0, Im < 0``; and ``(16 - q) mod 16`` for ``Re >= 0, Im < 0``. A zero
+``z`` has phase code 0. When ``c_max`` is zero, every amplitude and phase
+code is 0 and the strongest index is 0.
+
+Report
+~~~~~~
+
+Each layer gives 8 words of 64 bits on the report stream, word ``k`` for
+tap ``k`` in the order found, with ``report_last`` on word 7.
+
+==========  ============================================================
+bits        content
+==========  ============================================================
+[63]        side bit: words 0 to 5 carry the strongest index
+            ``{tap[2:0], beam[2:0]}``, MSB first; word 6 the saturation
+            flag; word 7 the malformed flag
+[62:56]     delay ``d_k``
+[7b+6:7b]   beam ``b`` (0 to 7): ``{amplitude[2:0], phase[3:0]}``
+==========  ============================================================
+
+Engine result
+~~~~~~~~~~~~~
+
+An engine sends 34 words of 64 bits per layer on ``res_``, with ``res_last``
+on word 33.
+
+=========  ===============================================================
+word       content
+=========  ===============================================================
+0          [31:0] ``c_max``; [34:32] its beam; [37:35] its tap; [38]
+           saturation flag; [54:39] layer cycles; [62:55] longest
+           pass-to-pass gap; [63] 0
+1          [7k+6:7k] delay of tap ``k``; [63:56] 0
+2 to 33    word ``2 + 4k + j``: [31:0] tap ``k`` beam ``2j``, [63:32] tap
+           ``k`` beam ``2j + 1``
+=========  ===============================================================
+
+Layer cycles count from the first residual read of pass 1 to the last read
+of pass 8, both included, saturating at 65,535. A pass-to-pass gap is the
+number of cycles from the last read of one pass to the first read of the
+next (so reads on adjacent cycles make a gap of 1), saturating at 255. The
+hand-over between layers is not a gap.
+
+Engine structure
+----------------
+
+The engine keeps the layer's samples in one of two 256x32 matrix buffers at
+address ``{beam[2:0], subband[4:0]}``. The residual banks A and B each hold
+128 delays by 8 beams of 32 bits in two 256x64 halves, L for beams 0 to 3 and
+H for beams 4 to 7. A half word is ``{X[d, b], X[d + 2, b]}`` (``X[d, b]`` in
+bits [63:32]) at address ``{m[4:0], r[0], b[1:0]}`` with ``d = 4m + r`` and
+``r`` 0 or 1. A pursuit access enables both halves at one address.
+
+With ``LANES`` = 2, both transform lanes take the same sample stream, one
+beam at a time: lane 0 computes ``r`` = 0 then 1 and lane 1 ``r`` = 2 then 3,
+so every cycle writes one half word. A beam takes 64 cycles and a layer 512.
+Pursuit reads a 128-bit word every second cycle and handles two beam values
+a cycle, so a pass takes 512 cycles. With ``LANES`` = 1 the transform needs a
+32-word pairing buffer and both steps take twice as long.
+
+The banks swap roles every pass: the transform writes bank A for even
+layers of an engine and B for odd ones; pass 1 reads that bank, passes 2 to 7
+read one bank and write the other, and pass 8 only reads. The bank that pass
+7 reads is free after its last read, and the transform of the next layer
+writes it. The pursuit loop, from the last read of one pass to the first
+read of the next, takes at most 9 cycles.
+
+Coefficients are written, eight a pass, into the matrix buffer of their
+layer at address ``{tap[2:0], beam[2:0]}``, since that layer's transform has
+finished with it. ``result`` reads them back after pass 8. A matrix buffer is
+given to the next layer once its result has been sent.
+
+Every SRAM sits behind a wrapper that gates its clock and registers its read
+data, so read data appears two cycles after the address. No SRAM is read
+and written in the same cycle.
+
+Cycle budget
+------------
+
+========================================  ===============================
+step                                      cycles at 2 lanes
+========================================  ===============================
+ingest of a layer into an engine          256, under pursuit
+transform of a layer                      512 plus about 45 of fill
+one pass                                  512
+pursuit loop between passes               at most 9, planned 8
+engine period (8 passes, 7 gaps, fill)    about 4,200, limit 4,250
+block, one report every (mean)            about 525, limit 531
+========================================  ===============================
+
+The transform of the next layer starts at the last read of pass 7 and
+finishes about 45 cycles after pass 8, so the engine period is about
+8 x 512 + 7 x 8 + 45 = 4,197 cycles.
+
+Clocks and resets
+-----------------
+
+======  ===========  =====================================================
+clock   frequency    use
+======  ===========  =====================================================
+clk     1,105.92 MHz engines, dispatch, merge, quantizer, report
+pclk    100 MHz      APB register file
+======  ===========  =====================================================
+
+Each of ``rst_n`` and ``presetn`` passes a two-stage synchronizer in its own
+domain, and every flip-flop has a synchronous reset. ``test_mode`` selects
+the reset port over the synchronizer. The top sends each engine a registered
+``rst_n``.
+
+A core reset alone clears the engines, the order FIFO and the status
+counters, and loses the layers in flight, while the APB registers keep their
+values. After it ends the core fetches the configuration again. An APB reset
+alone returns the registers to their defaults; the core fetches them at the
+next layer boundary, so ingest is disabled from then on and layers in flight
+still report. No port accepts a transfer while its domain is in reset:
+``ingest_ready`` is low during a core reset and until the first fetch, and
+``apb_ready`` is low during an APB reset.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core fetches ``CTRL``, ``MASK`` and ``SCALE`` by a four-phase request and
+acknowledge handshake when it leaves reset, and at each layer boundary
+(no layer in the framer) after a write to any of them. APB writes never
+wait for it. A write that lands while a fetch is in progress is taken by
+the next fetch. The transform shift travels with each layer: dispatch takes
+it at the layer's first beat, so a write first affects the first layer whose
+first beat is accepted after the fetch.
+
+Status reads cross back by the same kind of handshake. A read of a core
+register waits until the core has answered. During a core reset, or while
+the core is still leaving it, a read of a core register returns 0 without
+waiting.
+
+Test
+----
+
+The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs every
+clock at 100 MHz. Each engine has four chains and the top one chain in each
+clock domain, so the top's ``scan_in`` and ``scan_out`` carry 34 chains:
+bits ``4e`` to ``4e + 3`` for engine ``e``, bit 32 for the top's ``clk``
+chain and bit 33 for its ``pclk`` chain. No chain ends on a synchronizer's
+first stage. Clock gates sit behind one wrapper with its test enable on
+``scan_en``; each engine unit with an idle phase, each SRAM, the quantizer
+and the APB register file has one.
+
+Registers
+---------
+
+APB is 32 bits wide with ``apb_ready`` and ``apb_slverr``. A write completes
+in its first access cycle. A read of a ``pclk`` register completes in its
+first access cycle; a read of a core register waits for the status
+handshake, except during a core reset (see above). An address that is not
+in the table, or not a multiple of 4, and a write to a read-only register
+end with ``apb_slverr`` high and read data 0; such a write changes nothing.
+
+======  ============  ====  ============  ==========================================
+offset  name          kind  reset         content
+======  ============  ====  ============  ==========================================
+0x000   CTRL          rw    0             [0] enable: dispatch starts new layers
+0x004   MASK          rw    0xFF          [7:0] engines in the rotation
+0x008   SCALE         rw    5             [2:0] transform shift
+0x00C   STATUS        ro    0             [0] configuration fetched since the core
+                                          reset; [1] a layer is in flight
+0x010   LAYERS_IN     ro    0             layers accepted by dispatch
+0x014   LAYERS_OUT    ro    0             reports sent (after word 7)
+0x018   MALFORMED     ro    0             reports with the malformed flag
+0x01C   SATURATED     ro    0             reports with the saturation flag
+0x020   LOOP_MAX      ro    0             [7:0] longest pass-to-pass gap of any
+                                          layer reported
+0x024   LAYER_MAX     ro    0             [15:0] most layer cycles of any layer
+                                          reported
+0x028   ID            ro    0x43430100    block identifier
+======  ============  ====  ============  ==========================================
+
+The registers from STATUS to LAYER_MAX are kept in the core and cleared by a
+core reset; the counters wrap at 2^32. CTRL, MASK, SCALE and ID are kept in
+``pclk``. With ``CTRL.enable`` at 0 or ``MASK`` at 0 dispatch starts no new
+layer; a layer already started is completed.
