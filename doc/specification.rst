@@ -286,33 +286,69 @@ and the APB register file has one.
 Registers
 ---------
 
-APB is 32 bits wide with ``apb_ready`` and ``apb_slverr``. A write completes
-in its first access cycle. A read of a ``pclk`` register completes in its
-first access cycle; a read of a core register waits for the status
-handshake, except during a core reset (see above). An address that is not
-in the table, or not a multiple of 4, and a write to a read-only register
-end with ``apb_slverr`` high and read data 0; such a write changes nothing.
+The port list, the register map and the outcome wherever two requests meet
+are given in the interface description (Interface, sections Ports and
+Registers).
 
-======  ============  ====  ============  ==========================================
-offset  name          kind  reset         content
-======  ============  ====  ============  ==========================================
-0x000   CTRL          rw    0             [0] enable: dispatch starts new layers
-0x004   MASK          rw    0xFF          [7:0] engines in the rotation
-0x008   SCALE         rw    5             [2:0] transform shift
-0x00C   STATUS        ro    0             [0] configuration fetched since the core
-                                          reset; [1] a layer is in flight
-0x010   LAYERS_IN     ro    0             layers accepted by dispatch
-0x014   LAYERS_OUT    ro    0             reports sent (after word 7)
-0x018   MALFORMED     ro    0             reports with the malformed flag
-0x01C   SATURATED     ro    0             reports with the saturation flag
-0x020   LOOP_MAX      ro    0             [7:0] longest pass-to-pass gap of any
-                                          layer reported
-0x024   LAYER_MAX     ro    0             [15:0] most layer cycles of any layer
-                                          reported
-0x028   ID            ro    0x43430100    block identifier
-======  ============  ====  ============  ==========================================
+Floorplan
+---------
 
-The registers from STATUS to LAYER_MAX are kept in the core and cleared by a
-core reset; the counters wrap at 2^32. CTRL, MASK, SCALE and ID are kept in
-``pclk``. With ``CTRL.enable`` at 0 or ``MASK`` at 0 dispatch starts no new
-layer; a layer already started is completed.
+Engine
+~~~~~~
+
+The engine is a rectangle sized as (cells + taps + macros) / 0.53, which
+is how sign-off counts utilization, from the synthesis with scan flops.
+The macros take 3,511 um²: four 256x64 halves of 16.72 x 42.0 um and two
+256x32 macros of 8.36 x 42.0 um. With about 4,200 um² of cells the core is
+about 14,700 um², for example 110 x 134 um. Bank A stands on the west edge
+as a stack of two halves mirrored (MY) and bank B on the east edge (R0), so
+both have their pins, which are all on one edge and on M4, facing the
+center, and every pass runs across the middle. The two matrix macros stand
+at the south end of the center. No macro is turned by 90 degrees. Pins are
+on the north edge, ingest toward the west end and results toward the east
+end. Signals route on M1 to M6. The grid is M1 and M2 rails with M5 and M6
+straps, and the supply pins are the M6 straps.
+
+Top
+~~~
+
+The engines stand in two rows of four, the bottom row R0 with pins north
+and the top row MX with pins south, so every engine faces the middle
+channel. With engine width w and height h, the outline is 4w + 3g + 2e
+wide and 2h + c + 2e high at 3:2, with g = 10 um between engines, e = 5 um
+to the die edge and a middle channel c of at least 38 um (the keep-out
+plus 4 um each side). With a 110 x 134 um engine that gives about 478 x 319
+um. The middle channel carries the ingest bus with its register stages,
+the result buses and the top logic: dispatch at the west, merge, quantizer
+and APB at the east. The other channels are plain and at most 12 um wide.
+
+A 30 x 30 um keep-out in the middle channel holds the chip's thermal sensor
+and process monitor. It is a hard placement blockage with routing blocked
+on M1 to M4. It lies between the engine rows, off the block's center, at
+the position of highest temperature by a proxy: the per-instance power of
+the routed top and engines, spread over about 100 um, searched over
+positions between the rows. Until that run exists it stands under engine
+column 3 from the west. A corridor 4 um wide on M5 and M6 leads from the
+keep-out south through the channel beside it to the die edge, for the
+sensor's signals. It is blocked to the top's router and left open in the
+top's LEF, so chip integration can route there. The corridor is sized for
+eight signals at the M5 and M6 pitch with shielding; the count is to be
+confirmed at chip integration.
+
+Ingest, ``clk``, ``rst_n`` and the scan inputs are on the west edge; the
+report, APB, ``pclk``, ``presetn`` and the scan outputs on the east edge.
+The top routes signals on M1 to M7 and may cross engines on M7.
+
+Power
+~~~~~
+
+Power enters on M9 from the chip's bump array, modelled as feed points on
+the M9 straps under 16 um pads, each rail on a 50 um pitch with the two
+rails offset by 25 um. The top mesh is M8 and M9, with M7 landing on the
+engines' M6 straps. The static drop limit of 2.5% per rail is shared out
+as 2.0% at the top (bumps to the engines' M6 pins) and 0.5% inside an
+engine, because the drops of the levels add. Drop runs add 4 mW per 256x64
+and 2.5 mW per 256x32 macro. At the top each engine is loaded with the
+power of its own routed sign-off run, never with its SRAM power alone, and
+a top drop run without that load fails. The M8 and M9 straps are sized
+for 2.5 W/mm² over the engines with margin.

@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by people who had no part in it
+and saw only the requirements and the plan. Each finding below came with a
+failing case worked through by hand. The table keeps the case, its
+severity, the fix now in the specification, and the test or run that covers
+it. A second round of cases, again found by reading only, follows as S1 to
+S4. "Open" in the last column means the test or run is not in place yet.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kernel had the opposite sign to the transform. One on-grid path at
+       delay 37 then left 1.24 |c| at delays 36 and 38 after pass 2, and the
+       eight taps came out as 37, 35, 39, 37 with magnitudes up to 1.6 |c|.
+     - serious
+     - ``K[D]`` is the transform of a unit path, with the transform's sign,
+       in Q2.14 so ``K[0]`` is exactly 1.
+     - Bench run ``directed`` (single path, taps 2 to 8 at zero energy);
+       ``model/float_check.py`` against a floating-point DFT.
+   * - R2
+     - Merge followed the live mask. Narrowing 0xFF to 0xFE with layers in
+       flight lost engine 0's layers, widening back deadlocked, and 0x0F to
+       0xFF reordered reports.
+     - serious
+     - Dispatch pushes the engine and the malformed flag of every layer into
+       an order FIFO of 17 entries; merge pops it and never reads the mask.
+     - Bench run ``mask``.
+   * - R3
+     - A toggle handshake lost the configuration after a reset of one side:
+       after an even number of writes, a core reset left ingest disabled
+       while CTRL read 1.
+     - serious
+     - Four-phase request and acknowledge fetch of the whole configuration
+       on leaving reset and at each layer boundary after a write.
+     - Bench runs ``core_reset`` and ``apb_reset``, each after an even and
+       an odd number of writes, with a transfer in the first cycle after
+       the reset ends.
+   * - R4
+     - A clock gate that starts closed keeps a gated flop such as
+       ``res_valid`` at its power-up value through a synchronous reset.
+     - serious
+     - ``clock_gate`` ORs the domain's synchronized reset into its enable.
+     - Sign-off gate simulation from random and all-ones starts; the
+       four-state reset simulation (open).
+   * - R5
+     - An engine of 101 x 125 um at 53% leaves 0.110 um² a cell, but 5,800
+       scan flops and 23,000 other cells need about 4,200 um² (61%).
+     - serious
+     - The engine is sized as (cells + taps + macros) / 0.53 from the first
+       synthesis with scan flops.
+     - ``scripts/check_floorplan`` in CI: utilization at placement within
+       1.5 points of 53%.
+   * - R6
+     - The top outline did not add up: four engines and five gaps are 454 um
+       wide, and at 297 um high the middle channel is 27 um, narrower than
+       the keep-out.
+     - moderate
+     - Outline derived from the engine, 4w + 3g + 2e by 2h + c + 2e at 3:2,
+       with g = 10, e = 5 and c at least 38 um.
+     - ``scripts/check_floorplan`` in CI: aspect, channels, keep-out.
+   * - R7
+     - The top's share of the drop limit was too small for the engines'
+       power density: scaling the measured 1.3% at 1.6 W/mm² to 2 to 2.5
+       W/mm² gives 1.7 to 2.0% against 1.5%.
+     - moderate
+     - The limit is split 2.0% at the top and 0.5% in an engine.
+     - Top drop run with SRAM power alone, then sign-off ``ir`` at both
+       levels (open).
+   * - R8
+     - The hottest 30 um window of cell power always lies inside an engine,
+       so "the block's hottest area" can never hold the keep-out.
+     - moderate
+     - Temperature proxy: per-instance power spread over about 100 um,
+       searched between the engine rows only.
+     - Project script on the routed top with sign-off's power report
+       (open).
+   * - R9
+     - A shift written in mid-traffic split one layer's beams between two
+       scales, because layers wait about 3,600 cycles in a matrix buffer.
+     - moderate
+     - The shift is taken at the layer's first beat and travels with it.
+     - Bench run ``scale``.
+   * - R10
+     - Reports leave in bursts, and the latency under load is about 8,000
+       cycles rather than 4,700, so a per-report interval and a latency
+       bound were both wrong.
+     - moderate
+     - ``report_interval_cycles`` is (report k+8 - report k) / 8 in steady
+       state; latency is recorded, not bounded.
+     - Bench run ``workload`` prints the figures; both levels' sign-off
+       goals.
+   * - R11
+     - Delays finish in the order 0, 2, 1, 3, so a first-maximum compare
+       picks delay 2 over delay 1 on equal energy.
+     - moderate
+     - The compare carries the delay index and a tie goes to the lower
+       delay.
+     - Bench run ``directed`` (tie layer); pursuit unit test.
+   * - R12
+     - Cut-and-drop framing lost the next good layer after a missing
+       ``ingest_last``.
+     - moderate
+     - Beat 64 always ends a layer, an early last zero-fills, and both set
+       the malformed flag.
+     - Bench run ``framing``.
+
+Lesser points from the first round, each now in the specification: the
+all-zero layer (``c_max`` = 0 gives codes 0 and index 0, bench run
+``directed``); the loop of 8 cycles at 2 lanes, with no cycle added by a
+registered kernel ROM (pursuit unit test, bench figure ``loop_cycles``);
+the longest-gap register leaves out the hand-over between layers; the
+transform's fill starts under pass 7; ``LANES`` = 1 needs a 32-word pairing
+buffer; the ingest bus stages are skid buffers; ``test_mode`` drives the
+reset bypass; the kit's 256x64 model ORs each write into the old word, so
+the project keeps its own SRAM models (``tb/sram``); hold buffers on the
+SRAM inputs and bus repeaters are not in the cell estimates.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The residual could wrap after the subtraction. Two equal paths at
+       delays 0 and 6, phased against each other and with transform peaks
+       near 30,000, give ``X[6] - X[0] K[6]`` of magnitude 36,400, whose Q
+       wraps to about -29,500 in 16 bits, so tap 2 was reported about 160
+       degrees out with the saturation flag clear.
+     - serious
+     - Each residual component is saturated to 16 bits after the
+       subtraction, before the energy, the coefficient and the write-back,
+       and a saturation sets the layer's flag.
+     - Bench run ``directed`` (two-path layer); engine case ``twopath``.
+   * - S2
+     - Pursuit can pick one delay twice: with two equal paths at delays 0
+       and 6, subtracting tap 2 restores 0.203 A at delay 0, which pass 3
+       picks again. The plan did not say what the report then means.
+     - moderate
+     - A delay may repeat, and the receiver adds all coefficients reported
+       for it (specification, Pursuit).
+     - Bench run ``directed`` (repeat layer); engine case ``repeat``.
+   * - S3
+     - At the top each engine is a macro, so a drop run that loads it with
+       SRAM power alone (21 mW, 1.42 W/mm²) passes, while the engines' full
+       2.5 W/mm² would read about 2.03% against the top's 2.0%.
+     - moderate
+     - The top's drop run loads each engine with the power of its own
+       routed sign-off run, which is sign-off's default for a hardened
+       block, and the run fails if that load is missing. The M8 and M9
+       straps are sized for 2.5 W/mm² with margin.
+     - Top sign-off ``ir`` (open: not routed yet).
+   * - S4
+     - The sensor and monitor in the keep-out had no wiring route to the
+       block's edge: M1 to M4 are blocked over it, M8 and M9 carry power,
+       and nothing kept M5 to M7 free of the top's own wires.
+     - moderate
+     - A corridor on M5 and M6 is reserved from the keep-out to the south
+       edge, through the channel beside it, blocked to the top's router and
+       left open in the top's LEF (specification, Floorplan).
+     - ``scripts/check_floorplan`` (open: corridor not drawn yet).

@@ -1,0 +1,60 @@
+Integration notes
+=================
+
+The channel compressor is delivered as one hardened block, ``chcomp``, that
+contains eight copies of the hardened engine ``chcomp_engine``. This page
+lists what chip integration needs to place, connect and time it.
+
+Placement and pins
+------------------
+
+The block is a 3:2 rectangle of about 478 x 319 um (the exact outline is in
+its LEF). Ingest, ``clk``, ``rst_n`` and the scan inputs are on the west
+edge, because the channel estimator adjoins there. The report stream, APB,
+``pclk``, ``presetn`` and the scan outputs are on the east edge, toward the
+fronthaul packer. Signals use M1 to M7 inside the block, and the block's
+power mesh is on M8 and M9, so the chip may route across the block on no
+layer below M10, which ASAP7 does not have. Route around it.
+
+The keep-out for the chip's thermal sensor and process monitor is a 30 x
+30 um hole in the middle channel, between the engine rows. It holds no
+cells of the block, and M1 to M4 are free of the block's wires there. A
+corridor 4 um wide on M5 and M6 runs from the keep-out south to the die
+edge for the sensor's signals (eight, to be confirmed); it is open in the
+block's LEF.
+
+Clocks and resets
+-----------------
+
+======  ============  ====================================================
+port    frequency     note
+======  ============  ====================================================
+clk     1,105.92 MHz  nine times the 122.88 MHz carrier sample rate
+pclk    100 MHz       asynchronous to ``clk``
+======  ============  ====================================================
+
+Both resets are active low and may be asserted and released at any time,
+asynchronously; each passes a two-stage synchronizer inside the block. A
+reset must last at least four cycles of its clock. Either may be applied
+alone: a core reset loses the layers in flight and keeps the APB
+registers, an APB reset returns the registers to their defaults and lets
+the layers in flight report (Interface, section Where requests meet).
+
+In test, ``test_mode`` high makes both reset ports act directly, and
+``scan_en`` high shifts the 34 chains at up to 100 MHz.
+
+Power
+-----
+
+The block has one supply pair. Its supply pins are the M9 straps, fed from
+the chip's bump array: 16 um pads on a 50 um pitch for each rail, with the
+two rails offset by 25 um. The static drop inside the block is at most 2.0%
+from the bumps to the engines' pins and 0.5% inside each engine.
+
+Views
+-----
+
+``make views`` builds, under ``build/views/``, the block's GDS, LEF,
+Liberty for the SS, TT and FF corners, the routed netlist, SPEF and the
+SDC of each mode. Figures resting on the SRAM models are estimates,
+because the kit gives the SRAMs a typical timing view only.

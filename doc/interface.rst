@@ -1,0 +1,170 @@
+Interface
+=========
+
+This page describes what is seen at the ports of ``chcomp`` and of each
+``chcomp_engine``, and the registers, fully enough to verify the block
+from. The arithmetic behind the report words is in the specification
+(Transform, Pursuit, Quantizer, Report).
+
+Ports
+-----
+
+Top
+~~~
+
+==================  ====  =====  ======  ===================================
+port                dir   width  clock   use
+==================  ====  =====  ======  ===================================
+clk                 in    1      \-      core clock, 1,105.92 MHz
+rst_n               in    1      \-      core reset, active low
+pclk                in    1      \-      APB clock, 100 MHz, asynchronous
+presetn             in    1      \-      APB reset, active low
+ingest_valid        in    1      clk     beat offered
+ingest_ready        out   1      clk     beat taken when both are high
+ingest_data         in    128    clk     four samples, beam 4p+k in [32k+31:32k]
+ingest_last         in    1      clk     last beat of a layer
+report_valid        out   1      clk     report word offered
+report_ready        in    1      clk     word taken when both are high
+report_data         out   64     clk     report word
+report_last         out   1      clk     word 7 of a layer
+apb_sel             in    1      pclk    APB select
+apb_enable          in    1      pclk    APB access phase
+apb_write           in    1      pclk    write when high
+apb_addr            in    12     pclk    byte address
+apb_wdata           in    32     pclk    write data
+apb_rdata           out   32     pclk    read data
+apb_ready           out   1      pclk    transfer completes
+apb_slverr          out   1      pclk    transfer error
+scan_en             in    1      \-      scan shift enable
+test_mode           in    1      \-      scan test mode
+scan_in             in    34     \-      chain inputs
+scan_out            out   34     \-      chain outputs
+==================  ====  =====  ======  ===================================
+
+The ingest pins are on the west edge and the report and APB pins on the
+east edge. Port timing, as the specification's targets at SS 0.63 V 100 C:
+
+===========  ===============  ==============================================
+ports        budget           note
+===========  ===============  ==============================================
+ingest_*     360 ps           both directions, so ``ingest_ready`` has a
+                              360 ps output delay
+report_*     405 ps           both directions
+apb_*        5.0 ns           on ``pclk``
+===========  ===============  ==============================================
+
+Each budget counts from the mean clock arrival at the block's registers.
+Drivers are ``BUFx2_ASAP7_75t_L`` and loads 5 fF.
+
+Engine
+~~~~~~
+
+=============  ====  =====  =================================================
+port           dir   width  use
+=============  ====  =====  =================================================
+clk            in    1      core clock
+rst_n          in    1      core reset, active low, synchronous (registered
+                            in the top)
+ing_valid      in    1      beat offered
+ing_ready      out   1      beat taken when both are high; high one cycle in
+                            four at most
+ing_data       in    128    beat, as on ``ingest_data``
+cfg_shift      in    3      the layer's shift, taken with its first beat
+res_valid      out   1      result word offered
+res_ready      in    1      word taken when both are high
+res_data       out   64     result word (specification, Engine result)
+res_last       out   1      word 33 of a layer
+scan_en        in    1      scan shift enable
+test_mode      in    1      scan test mode
+scan_in        in    4      chain inputs
+scan_out       out   4      chain outputs
+=============  ====  =====  =================================================
+
+Every engine port is registered inside the engine, and each input and
+output is given half the clock period outside it. Pins are on the north
+edge, ingest toward the west end and results toward the east end. An engine
+takes exactly 64 beats a layer; framing is done in the top.
+
+Streams
+-------
+
+Both streams are valid/ready: a word moves on a rising edge of ``clk``
+where valid and ready are both high, and the source must hold the word
+and valid until then. ``report_valid`` may stay low for any time, and the
+block takes any amount of backpressure on ``report_ready`` without losing
+or reordering a word; the ingest side then stalls once the engines and the
+order FIFO are full. Reports leave in ingest order.
+
+Registers
+---------
+
+APB is 32 bits wide with ``apb_ready`` and ``apb_slverr``. A write completes
+in its first access cycle. A read of a ``pclk`` register completes in its
+first access cycle; a read of a core register waits for the status
+handshake, except during a core reset (see above). An address that is not
+in the table, or not a multiple of 4, and a write to a read-only register
+end with ``apb_slverr`` high and read data 0; such a write changes nothing.
+
+======  ============  ====  ============  ==========================================
+offset  name          kind  reset         content
+======  ============  ====  ============  ==========================================
+0x000   CTRL          rw    0             [0] enable: dispatch starts new layers
+0x004   MASK          rw    0xFF          [7:0] engines in the rotation
+0x008   SCALE         rw    5             [2:0] transform shift
+0x00C   STATUS        ro    0             [0] configuration fetched since the core
+                                          reset; [1] a layer is in flight
+0x010   LAYERS_IN     ro    0             layers accepted by dispatch
+0x014   LAYERS_OUT    ro    0             reports sent (after word 7)
+0x018   MALFORMED     ro    0             reports with the malformed flag
+0x01C   SATURATED     ro    0             reports with the saturation flag
+0x020   LOOP_MAX      ro    0             [7:0] longest pass-to-pass gap of any
+                                          layer reported
+0x024   LAYER_MAX     ro    0             [15:0] most layer cycles of any layer
+                                          reported
+0x028   ID            ro    0x43430100    block identifier
+======  ============  ====  ============  ==========================================
+
+The registers from STATUS to LAYER_MAX are kept in the core and cleared by a
+core reset; the counters wrap at 2^32. CTRL, MASK, SCALE and ID are kept in
+``pclk``. With ``CTRL.enable`` at 0 or ``MASK`` at 0 dispatch starts no new
+layer; a layer already started is completed.
+
+Where requests meet
+-------------------
+
+==========================================  =================================
+case                                        outcome
+==========================================  =================================
+APB write to CTRL, MASK or SCALE while the  The write completes at once.
+core fetches the configuration              The fetch takes either the old
+                                            or the new value, and a fetch
+                                            that took the old value is
+                                            followed by another at the next
+                                            layer boundary, so the new value
+                                            always arrives.
+Write to MASK with layers in flight         Reports of every accepted layer
+                                            leave once each, in ingest
+                                            order. The new mask applies
+                                            from the next layer that
+                                            dispatch starts after the fetch.
+Write to SCALE in mid-traffic               Each layer uses one shift, the
+                                            one fetched before its first
+                                            beat was accepted.
+Read of a core register during a core       Returns 0 with ``apb_ready`` in
+reset                                       the first access cycle.
+Core reset during a status read             The read ends with 0.
+Ingest during a core reset                  ``ingest_ready`` is low from the
+                                            cycle the reset reaches the
+                                            core until the first fetch after
+                                            it. Layers in flight are lost.
+Ingest during an APB reset alone            Ingest goes on; at the next layer
+                                            boundary the fetched defaults
+                                            (enable 0) stop it. Layers in
+                                            flight still report.
+APB access during an APB reset              ``apb_ready`` stays low.
+Long backpressure on ``report_ready``       Nothing is lost; ingest stalls.
+Two reads of one status register            Each returns the value at its
+                                            own handshake; the order of a
+                                            read against a counter update in
+                                            the same cycle is free.
+==========================================  =================================
