@@ -1,0 +1,9 @@
+rtl/chcomp_pkg.sv
+rtl/clock_gate.sv
+rtl/twiddle_rom.sv
+rtl/complex_multiply.sv
+rtl/scale_saturate.sv
+rtl/fft_stage.sv
+rtl/fft_lane.sv
+rtl/transform.sv
+tb/unit/transform_tb.sv
