@@ -125,7 +125,10 @@ offset  name          kind  reset         content
 ======  ============  ====  ============  ==========================================
 
 The registers from STATUS to LAYER_MAX are kept in the core and cleared by a
-core reset; the counters wrap at 2^32. CTRL, MASK, SCALE and ID are kept in
+core reset; the counters wrap at 2^32. LAYERS_IN counts a layer at its
+first beat. LAYERS_OUT, MALFORMED, SATURATED, LOOP_MAX and LAYER_MAX
+change when word 7 of a report leaves the port, and STATUS[1] follows one
+cycle later. CTRL, MASK, SCALE and ID are kept in
 ``pclk``. With ``CTRL.enable`` at 0 or ``MASK`` at 0 dispatch starts no new
 layer; a layer already started is completed.
 
@@ -151,7 +154,10 @@ Write to SCALE in mid-traffic               Each layer uses one shift, the
                                             one fetched before its first
                                             beat was accepted.
 Read of a core register during a core       Returns 0 with ``apb_ready`` in
-reset                                       the first access cycle.
+reset                                       the first access cycle, once the
+                                            reset has crossed into ``pclk``
+                                            (about 2 ``pclk`` cycles after
+                                            ``rst_n`` falls).
 Core reset during a status read             The read ends with 0.
 Ingest during a core reset                  ``ingest_ready`` is low from the
                                             cycle the reset reaches the
@@ -161,7 +167,10 @@ Ingest during an APB reset alone            Ingest goes on; at the next layer
                                             boundary the fetched defaults
                                             (enable 0) stop it. Layers in
                                             flight still report.
-APB access during an APB reset              ``apb_ready`` stays low.
+APB access during an APB reset              ``apb_ready`` stays low. A
+                                            transfer whose setup phase falls
+                                            inside the reset completes one
+                                            cycle after it ends.
 Long backpressure on ``report_ready``       Nothing is lost; ingest stalls.
 Two reads of one status register            Each returns the value at its
                                             own handshake; the order of a

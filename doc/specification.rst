@@ -34,7 +34,8 @@ layers on the ingest stream. The first layer goes to engine 0 and each next
 layer to the next engine in the fixed rotation 0, 1, ..., 7, 0, skipping
 engines whose ``MASK`` bit is 0. Dispatch waits for the chosen engine and
 never skips a busy one. For every layer it pushes the engine number and the
-layer's malformed flag into an order FIFO of 17 entries. ``result_merge``
+layer's malformed flag into an order FIFO of 17 entries when the layer
+closes, since only then is the flag known. ``result_merge``
 pops that FIFO and takes the result of the engine it names, so reports leave
 in ingest order whatever the mask does.
 
@@ -231,6 +232,22 @@ The transform of the next layer starts at the last read of pass 7 and
 finishes about 45 cycles after pass 8, so the engine period is about
 8 x 512 + 7 x 8 + 45 = 4,197 cycles.
 
+Size
+----
+
+The first synthesis set the planned size (runs ``synth-lanes1``,
+``synth-lanes2`` and ``synth-top-1``, recorded in ``runs/``). With two lanes
+an engine is 47,605 cells (6,794 um² of cells beside 3,511 um² of SRAMs)
+and the top 20,914 cells, so the block holds about 402,000 cells, against
+the first estimate of 29,000 cells an engine and 242,000 in all. Most of the
+difference is in the transform's six complex multipliers and FFT delay
+lines and in pursuit's lanes. One lane would save about 16,000 cells an
+engine but double the engine period to about 8,400 cycles, far over the
+4,250-cycle limit, so ``LANES`` stays at 2 and the planned size is the
+synthesized one. Both stay within the planned sizes of the sign-off limits
+(58,000 cells an engine and 20,000 at the top, each with the check's
+margin of 1.5 times).
+
 Clocks and resets
 -----------------
 
@@ -242,7 +259,10 @@ pclk    100 MHz      APB register file
 ======  ===========  =====================================================
 
 Each of ``rst_n`` and ``presetn`` passes a two-stage synchronizer in its own
-domain, and every flip-flop has a synchronous reset. ``test_mode`` selects
+domain. Every control flip-flop has a synchronous reset. Datapath registers
+in the engine that are always written before they are read have none,
+which saves about a tenth of the engine's cells; the top resets every
+flip-flop. ``test_mode`` selects
 the reset port over the synchronizer. The top sends each engine a registered
 ``rst_n``.
 
@@ -261,8 +281,11 @@ Configuration crossing
 The core fetches ``CTRL``, ``MASK`` and ``SCALE`` by a four-phase request and
 acknowledge handshake when it leaves reset, and at each layer boundary
 (no layer in the framer) after a write to any of them. APB writes never
-wait for it. A write that lands while a fetch is in progress is taken by
-the next fetch. The transform shift travels with each layer: dispatch takes
+wait for it. A write that lands between the core's request and the
+capture in ``pclk`` is taken by that same fetch, and a later one by the
+next fetch. After a core reset the core waits until the acknowledge is
+low before its first request, and no layer starts in the cycle in which a
+fetch loads. The transform shift travels with each layer: dispatch takes
 it at the layer's first beat, so a write first affects the first layer whose
 first beat is accepted after the fetch.
 
