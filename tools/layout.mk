@@ -1,0 +1,94 @@
+# Layout by laypnr up to placement (flow/<level>/*.tcl), pictures by openroad
+
+LAYOUT := laypnr
+PICTURE := openroad
+LAYOUT_THREADS ?= 4
+LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null)
+
+ENGINE_NETLIST ?= $(BUILD)/chcomp_engine/synth/chcomp_engine.v
+TOP_NETLIST ?= $(BUILD)/chcomp/synth/chcomp.v
+ENGINE_SDC := constraints/chcomp_engine.func.sdc
+TOP_SDC := constraints/chcomp.func.sdc
+ENGINE_VIEWS := $(BUILD)/chcomp_engine/views
+LAYOUT_COMMON := $(addprefix flow/common/,kit.tcl picture.tcl report_timing.tcl scan.tcl)
+
+layout_env = PLATFORM_DIR=$(KIT_PLATFORM_DIR) BUILD_DIR=$(BUILD)/$(1) LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+# $(call layout_stage,LEVEL,STAGE,INPUTS,ENVIRONMENT,OUTPUTS)
+# The stage is redone when the content of its inputs or its environment changes.
+define layout_stage
+$(eval $(call content_stamp,$(BUILD)/$(1)/$(2)/inputs.sha,$(3) $(LAYOUT_COMMON) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl,$(4) $(LAYOUT_VERSION)))
+
+$(BUILD)/$(1)/$(2)/$(1).odb $(5) &: $(BUILD)/$(1)/$(2)/inputs.sha
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	$(call layout_env,$(1)) $(4) $(LAYOUT) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }
+	grep -E '^($(2)|timing|scan|pins|floorplan):' $(BUILD)/$(1)/$(2)/$(2).log
+endef
+
+# engine
+$(eval $(call layout_stage,chcomp_engine,floorplan,$(ENGINE_NETLIST) $(ENGINE_SDC) flow/chcomp_engine/pins.tcl,NETLIST=$(ENGINE_NETLIST) SDC=$(ENGINE_SDC),))
+$(eval $(call layout_stage,chcomp_engine,pdn,$(BUILD)/chcomp_engine/floorplan/chcomp_engine.odb,,))
+$(eval $(call layout_stage,chcomp_engine,place,$(BUILD)/chcomp_engine/pdn/chcomp_engine.odb $(ENGINE_SDC),SDC=$(ENGINE_SDC) VIEWS_DIR=$(ENGINE_VIEWS),$(ENGINE_VIEWS)/chcomp_engine.lef $(ENGINE_VIEWS)/chcomp_engine.slow.lib))
+
+# top, on the placed engine's abstract and timing view
+TOP_ENGINE_VIEWS := ENGINE_LEF=$(ENGINE_VIEWS)/chcomp_engine.lef ENGINE_LIB=$(ENGINE_VIEWS)/chcomp_engine.slow.lib
+$(eval $(call layout_stage,chcomp,floorplan,$(TOP_NETLIST) $(TOP_SDC) flow/chcomp/pins.tcl $(ENGINE_VIEWS)/chcomp_engine.lef $(ENGINE_VIEWS)/chcomp_engine.slow.lib,NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) $(TOP_ENGINE_VIEWS),))
+$(eval $(call layout_stage,chcomp,pdn,$(BUILD)/chcomp/floorplan/chcomp.odb,$(TOP_ENGINE_VIEWS),))
+$(eval $(call layout_stage,chcomp,place,$(BUILD)/chcomp/pdn/chcomp.odb $(TOP_SDC) $(ENGINE_VIEWS)/chcomp_engine.slow.lib,SDC=$(TOP_SDC) $(TOP_ENGINE_VIEWS),))
+
+.PHONY: floorplan-engine pdn-engine place-engine floorplan-top pdn-top place-top place check-floorplan layout-pictures
+floorplan-engine: $(BUILD)/chcomp_engine/floorplan/chcomp_engine.odb
+pdn-engine: $(BUILD)/chcomp_engine/pdn/chcomp_engine.odb
+place-engine: $(BUILD)/chcomp_engine/place/chcomp_engine.odb
+floorplan-top: $(BUILD)/chcomp/floorplan/chcomp.odb
+pdn-top: $(BUILD)/chcomp/pdn/chcomp.odb
+place-top: $(BUILD)/chcomp/place/chcomp.odb
+place: place-engine place-top
+
+# floorplan and scan targets on the placed levels
+check-floorplan: $(BUILD)/chcomp_engine/place/chcomp_engine.odb $(BUILD)/chcomp/place/chcomp.odb
+	python3 scripts/check_floorplan.py --self-test
+	python3 scripts/check_floorplan.py --build $(BUILD) --kit $(KIT_PLATFORM_DIR)
+
+# pictures from the placed DEF, averaged down to a small palette file
+doc/images/chcomp_engine_placed.png: $(BUILD)/chcomp_engine/place/chcomp_engine.odb flow/common/picture.tcl scripts/shrink_png.py
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM_DIR) DEF=$(BUILD)/chcomp_engine/place/chcomp_engine.def \
+	  IMAGE=$(BUILD)/pictures/chcomp_engine.png $(PICTURE) -no_init -exit flow/common/picture.tcl > $(BUILD)/pictures/chcomp_engine.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/pictures/chcomp_engine.png $@ 2
+
+doc/images/chcomp_placed.png: $(BUILD)/chcomp/place/chcomp.odb flow/common/picture.tcl scripts/shrink_png.py
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM_DIR) DEF=$(BUILD)/chcomp/place/chcomp.def \
+	  EXTRA_LEF=$(ENGINE_VIEWS)/chcomp_engine.lef IMAGE=$(BUILD)/pictures/chcomp.png IMAGE_WIDTH=2400 \
+	  $(PICTURE) -no_init -exit flow/common/picture.tcl > $(BUILD)/pictures/chcomp.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/pictures/chcomp.png $@ 4
+
+layout-pictures: doc/images/chcomp_engine_placed.png doc/images/chcomp_placed.png
+
+# after placement: each stage starts from a copy of the one before, so a new
+# placement elsewhere in build/ cannot change a run under way
+ROUTE_THREADS ?= 6
+
+# $(call layout_step,LEVEL,STAGE,FROM,INPUTS,ENVIRONMENT,OUTPUTS)
+define layout_step
+$(eval $(call content_stamp,$(BUILD)/$(1)/$(2)/inputs.sha,$(3) $(4) $(LAYOUT_COMMON) flow/common/corners.tcl flow/$(1)/settings.tcl flow/$(1)/closing_settings.tcl flow/$(1)/$(2).tcl,$(5) $(LAYOUT_VERSION)))
+
+$(BUILD)/$(1)/$(2)/$(1).odb $(6) &: $(BUILD)/$(1)/$(2)/inputs.sha
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	cp $(3) $(BUILD)/$(1)/$(2)/input.odb
+	$(call layout_env,$(1)) $(5) $(LAYOUT) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }
+	grep -E '^($(2)|timing|route|antenna|fill):' $(BUILD)/$(1)/$(2)/$(2).log
+endef
+
+ENGINE_STAGES := $(BUILD)/chcomp_engine
+$(eval $(call layout_step,chcomp_engine,cts,$(ENGINE_STAGES)/place/chcomp_engine.odb,$(ENGINE_SDC),SDC=$(ENGINE_SDC),))
+$(eval $(call layout_step,chcomp_engine,grt,$(ENGINE_STAGES)/cts/chcomp_engine.odb,$(ENGINE_SDC),SDC=$(ENGINE_SDC) LAYOUT_THREADS=$(ROUTE_THREADS),))
+$(eval $(call layout_step,chcomp_engine,route,$(ENGINE_STAGES)/grt/chcomp_engine.odb,$(ENGINE_SDC),SDC=$(ENGINE_SDC) LAYOUT_THREADS=$(ROUTE_THREADS),$(ENGINE_STAGES)/route/chcomp_engine.def))
+
+.PHONY: cts-engine grt-engine route-engine gds-engine views-engine
+cts-engine: $(ENGINE_STAGES)/cts/chcomp_engine.odb
+grt-engine: $(ENGINE_STAGES)/grt/chcomp_engine.odb
+route-engine: $(ENGINE_STAGES)/route/chcomp_engine.odb
