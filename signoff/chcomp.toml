@@ -1,6 +1,22 @@
 include = "signoff/chcomp.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/chcomp/synth/chcomp.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chcomp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chcomp.shift.sdc"]
+
+[[macro]]
+name = "chcomp_engine"
+lef = "build/chcomp_engine/views/chcomp_engine.lef"
+lib = { slow = "build/chcomp_engine/views/chcomp_engine.slow.lib" }
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/sram/fakeram_256x64.sv"]
@@ -8,3 +24,34 @@ model = ["tb/sram/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/sram/fakeram7_256x32.sv"]
+
+# Scan ports are idle in the functional mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Clocks, resets and test controls.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Scan shift: half the shift period outside the block on every port.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"

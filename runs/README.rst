@@ -1,0 +1,100 @@
+Runs
+====
+
+One row per run that decided something; each has a record beside this
+file. Slack figures are at SS 0.63 V 100 C in the ``func`` mode unless the
+record says otherwise, in ns. Area is the core area in um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - synth-engine-1, ``synth_first.rst``
+     - chcomp_engine
+     - synthesis
+     - -0.163
+     - -29.66
+     - n/a
+     - n/a
+     - n/a
+     - 10,007 (cells)
+   * - synth-engine-2, ``synth_first.rst``
+     - chcomp_engine
+     - synthesis
+     - -0.129
+     - -24.38
+     - n/a
+     - n/a
+     - n/a
+     - 10,096 (cells)
+   * - synth-lanes1, ``lanes.rst``
+     - chcomp_engine
+     - synthesis
+     - -0.062
+     - -4.34
+     - n/a
+     - n/a
+     - n/a
+     - 8,087 (cells)
+   * - synth-lanes2, ``lanes.rst``
+     - chcomp_engine
+     - synthesis
+     - -0.099
+     - -15.16
+     - n/a
+     - n/a
+     - n/a
+     - 10,233 (cells)
+   * - synth-top-1, ``synth_first.rst``
+     - chcomp
+     - synthesis
+     - -0.241
+     - -71.93
+     - n/a
+     - n/a
+     - n/a
+     - 87,884 (cells)
+   * - synth-engine-3, ``synth_first.rst``
+     - chcomp_engine
+     - synthesis
+     - -0.115
+     - -11.36
+     - n/a
+     - n/a
+     - n/a
+     - 9,886 (cells)
+   * - synth-effort-high, ``synth_first.rst``
+     - chcomp_engine
+     - synthesis
+     - -0.225
+     - -28.40
+     - n/a
+     - n/a
+     - n/a
+     - 9,795 (cells)
+   * - synth-derate-5, ``synth_first.rst``
+     - chcomp_engine
+     - synthesis
+     - -0.156
+     - -8.59
+     - n/a
+     - n/a
+     - n/a
+     - 10,030 (cells)
+   * - synth-top-2, ``synth_first.rst``
+     - chcomp
+     - synthesis
+     - -0.114
+     - -8.21
+     - n/a
+     - n/a
+     - n/a
+     - 87,954 (cells)
