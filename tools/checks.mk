@@ -1,0 +1,36 @@
+# Reset X and scan shift checks, simulated by poppy (scripts/reset_x.py, scripts/scan_shift.py)
+
+SIMULATOR := poppy
+CHECKS := $(BUILD)/vscripts
+
+# Four states are poppy's default, so every flop and memory starts at X.
+RESET_X_SIMULATE := $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -f {files} --top {top}
+
+# The kit's cell models run without their specify blocks.
+NETLIST_SIMULATE := $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify --timescale 1ns/1ps -f {files} --top {top}
+
+.PHONY: checks reset-x reset-x-self-test reset-x-netlist reset-x-netlist-self-test scan-shift scan-shift-self-test
+checks: reset-x scan-shift reset-x-netlist
+
+reset-x: reset-x-self-test
+	python3 scripts/reset_x.py --simulate '$(RESET_X_SIMULATE)' --out $(CHECKS)/reset_x
+
+reset-x-self-test:
+	python3 scripts/reset_x.py --self-test --simulate '$(RESET_X_SIMULATE)' --out $(CHECKS)/reset_x_self_test
+
+scan-shift: scan-shift-self-test
+	python3 scripts/scan_shift.py --build $(BUILD) --kit $(KIT)/kit.mk --simulate '$(NETLIST_SIMULATE)' \
+	  --out $(CHECKS)/scan_shift
+
+scan-shift-self-test:
+	python3 scripts/scan_shift.py --self-test --build $(BUILD) --kit $(KIT)/kit.mk \
+	  --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/scan_shift_self_test
+
+# the same reset check on the placed netlists that scan-shift writes
+reset-x-netlist: reset-x-netlist-self-test
+	python3 scripts/reset_x.py --netlists $(CHECKS)/scan_shift --simulate '$(NETLIST_SIMULATE)' \
+	  --out $(CHECKS)/reset_x_netlist
+
+reset-x-netlist-self-test: scan-shift
+	python3 scripts/reset_x.py --self-test --netlists $(CHECKS)/scan_shift --simulate '$(NETLIST_SIMULATE)' \
+	  --out $(CHECKS)/reset_x_netlist_self_test
