@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+"""Reset X check at both levels, on the RTL or on the placed netlists, from an all-X start."""
+
+import argparse
+import hashlib
+import json
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+MEMORIES = ["tb/sram/fakeram_256x64.sv", "tb/sram/fakeram7_256x32.sv"]
+CLOCK_GATE = "tb/cells/ICGx1_ASAP7_75t_L.sv"
+
+# level, design file, bench module, bench file, plusargs
+RUNS = [
+    ("engine", "designs/chcomp_engine.json", "reset_x_engine_tb", "tb/check/reset_x_engine_tb.sv", []),
+    ("top, both resets", "design.json", "reset_x_tb", "tb/check/reset_x_tb.sv", ["+reset=both"]),
+    ("top, core reset alone", "design.json", "reset_x_tb", "tb/check/reset_x_tb.sv", ["+reset=core"]),
+    ("top, APB reset alone", "design.json", "reset_x_tb", "tb/check/reset_x_tb.sv", ["+reset=apb"]),
+]
+
+# Self-test faults in the RTL: a reset line taken out of a control flop, one
+# for each level, and the message that must then come.
+RTL_FAULTS = [
+    ("engine", "rtl/ingest.sv", "      ing_ready <= 1'b0;\n", "ing_ready is x"),
+    ("top, both resets", "rtl/report_format.sv", "      count <= 3'd0;\n", "report_valid is x"),
+]
+
+# Self-test fault in a netlist: the D input of the ing_ready flop left open,
+# so its reset value never loads.
+NETLIST_FAULT = ("engine", "chcomp_engine.v", "u_ingest.ing_ready", "ing_ready is x")
+
+
+class CheckError(Exception):
+    pass
+
+
+def log(message):
+    print(f"reset-x: {message}", flush=True)
+
+
+def slug(name):
+    return "".join(character if character.isalnum() else "_" for character in name).strip("_")
+
+
+def design_files(design):
+    return json.loads((ROOT / design).read_text())["files"]
+
+
+def digest(paths):
+    hasher = hashlib.sha256()
+    for path in paths:
+        hasher.update(Path(path).read_bytes())
+    return hasher.hexdigest()[:12]
+
+
+def netlist_files(netlists, design):
+    """Package, cell models and the level's netlists, engine first."""
+    files = [ROOT / "rtl/chcomp_pkg.sv", netlists / "cells.v", netlists / "chcomp_engine.v"]
+    if design == "design.json":
+        files.append(netlists / "chcomp.v")
+    for path in files:
+        if not path.exists():
+            raise CheckError(f"missing {path}")
+    return files
+
+
+def simulate(template, files, bench, arguments, log_path, timeout):
+    file_list = Path(log_path).with_suffix(".f")
+    file_list.write_text("\n".join(str(path) for path in files) + "\n")
+    command = shlex.split(template.format(files=file_list, top=bench)) + arguments
+    started = time.time()
+    with open(log_path, "w") as handle:
+        try:
+            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT,
+                                  timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = "timeout"
+    lines = Path(log_path).read_text(errors="replace").splitlines()
+    passed = code == 0 and any(line.strip() == "reset-x: PASS" for line in lines)
+    return passed, code, time.time() - started, lines
+
+
+def run_level(args, run, design_set, log_path):
+    """design_set is an RTL folder or, with --netlists, a netlist folder."""
+    name, design, bench, bench_file, plusargs = run
+    if args.netlists:
+        files = netlist_files(design_set, design)
+    else:
+        files = [design_set / path for path in design_files(design)] + [ROOT / CLOCK_GATE]
+    files += [ROOT / path for path in MEMORIES + [bench_file]]
+    return simulate(args.simulate, files, bench, plusargs, log_path, args.timeout)
+
+
+def expect_failure(args, run, design_set, symptom, what, out):
+    log_path = out / f"self_test_{slug(run[0])}.log"
+    passed, code, seconds, lines = run_level(args, run, design_set, log_path)
+    seen = any(symptom in line for line in lines)
+    log(f"self-test, {run[0]}: {what}, {'pass' if passed else 'fail'} (exit {code}, {seconds:.1f} s), "
+        f"'{symptom}' {'reported' if seen else 'not reported'}")
+    if passed or not seen:
+        return [f"{run[0]}: {what} was not found"]
+    return []
+
+
+def self_test(args, out):
+    problems = []
+    if args.netlists:
+        level, netlist, flop, symptom = NETLIST_FAULT
+        copy = out / "self_test" / "netlists"
+        copy.mkdir(parents=True)
+        for source in args.netlists.glob("*.v"):
+            shutil.copy(source, copy / source.name)
+        text = (args.netlists / netlist).read_text()
+        pattern = re.compile(r"((?:^|\s)\\?" + re.escape(flop) + r"\$\S*\s+\([^;]*?)\.D\([^)]*\)", re.S)
+        broken, count = pattern.subn(r"\1.D()", text)
+        if count != 1:
+            problems.append(f"no single flop {flop} in {netlist}")
+        else:
+            (copy / netlist).write_text(broken)
+            run = next(entry for entry in RUNS if entry[0] == level)
+            problems += expect_failure(args, run, copy, symptom, f"D input of {flop} left open in {netlist}", out)
+    else:
+        for level, path, line, symptom in RTL_FAULTS:
+            copy = out / "self_test" / slug(level)
+            (copy / "rtl").mkdir(parents=True)
+            for source in (ROOT / "rtl").glob("*.sv"):
+                shutil.copy(source, copy / "rtl" / source.name)
+            text = (ROOT / path).read_text()
+            if text.count(line) != 1:
+                problems.append(f"{level}: the line '{line.strip()}' is not in {path} exactly once")
+                continue
+            (copy / path).write_text(text.replace(line, "", 1))
+            run = next(entry for entry in RUNS if entry[0] == level)
+            problems += expect_failure(args, run, copy, symptom, f"'{line.strip()}' taken out of {path}", out)
+    for problem in problems:
+        log(f"self-test FAIL: {problem}")
+    if not problems:
+        log("self-test PASS")
+    return 1 if problems else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulate", required=True,
+                        help="simulator command with {files} (a file list) and {top} (the bench)")
+    parser.add_argument("--netlists", type=Path,
+                        help="folder with cells.v, chcomp_engine.v and chcomp.v, as the scan shift check leaves it")
+    parser.add_argument("--out", default="build/vscripts/reset_x")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for each simulator run")
+    parser.add_argument("--self-test", action="store_true",
+                        help="plant a reset fault in a scratch copy and expect a failure")
+    args = parser.parse_args()
+
+    out = Path(args.out).resolve()
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    if args.netlists:
+        args.netlists = args.netlists.resolve()
+
+    try:
+        if args.self_test:
+            return self_test(args, out)
+
+        # what was simulated
+        if args.netlists:
+            for design in ("designs/chcomp_engine.json", "design.json"):
+                files = netlist_files(args.netlists, design)
+                log(f"netlist {files[-1]}, sha256 {digest([files[-1]])}")
+        else:
+            for design in ("designs/chcomp_engine.json", "design.json"):
+                paths = [ROOT / path for path in design_files(design)]
+                log(f"RTL of {design}, {len(paths)} files, sha256 {digest(paths)}")
+
+        failed = 0
+        for run in RUNS:
+            log_path = out / f"{slug(run[0])}.log"
+            passed, code, seconds, lines = run_level(args, run, args.netlists or ROOT, log_path)
+            for line in lines:
+                if line.startswith("reset-x:") and "read 0x" not in line and line.strip() != "reset-x: PASS":
+                    print("  " + line)
+            log(f"{run[0]}: {'PASS' if passed else 'FAIL'} (exit {code}, {seconds:.1f} s, log {log_path})")
+            failed += not passed
+    except (CheckError, OSError) as error:
+        log(f"FAIL: {error}")
+        return 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
