@@ -1,6 +1,7 @@
 --timescale 1ns/1ps
 rtl/chcomp_pkg.sv
 rtl/clock_gate.sv
+tb/cells/ICGx1_ASAP7_75t_L.sv
 rtl/sram_256x32.sv
 rtl/sram_256x64.sv
 tb/sram/fakeram7_256x32.sv

@@ -874,23 +874,3 @@ module top_tb;
   end
 
 endmodule
-
-// Behavioural model of the kit's clock gate for RTL simulation.
-module ICGx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) begin
-      enable = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable;
-
-endmodule

@@ -1,5 +1,6 @@
 rtl/chcomp_pkg.sv
 rtl/clock_gate.sv
+tb/cells/ICGx1_ASAP7_75t_L.sv
 rtl/twiddle_rom.sv
 rtl/complex_multiply.sv
 rtl/scale_saturate.sv
