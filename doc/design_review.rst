@@ -44,7 +44,8 @@ First round
      - serious
      - Four-phase request and acknowledge fetch of the whole configuration
        on leaving reset and at each layer boundary after a write.
-     - Bench runs ``core_reset`` and ``apb_reset``, each after an even and
+     - Bench runs ``core_reset_even``, ``core_reset_odd``, ``apb_reset_even``
+       and ``apb_reset_odd``, each after an even and
        an odd number of writes, with a transfer in the first cycle after
        the reset ends.
    * - R4

@@ -106,8 +106,10 @@ module report_format
       tap <= 3'd0;
     end else if (code_valid) begin
       beam <= beam + 3'd1;
-      if (beam != 3'd7) begin
-        codes[7*beam +: 7] <= code;
+      for (int code_beam = 0; code_beam < BEAMS - 1; code_beam++) begin
+        if (beam == code_beam) begin
+          codes[7*code_beam +: 7] <= code;
+        end
       end
       if (beam == 3'd7) begin
         tap <= tap + 3'd1;

@@ -198,8 +198,10 @@ module result
 
   // delays and figures
   always_ff @(posedge gclk) begin
-    if (tap_valid) begin
-      slot_delays[pursuit_buffer][DELAY_W*tap_index +: DELAY_W] <= tap_delay;
+    for (int slot_tap = 0; slot_tap < TAPS; slot_tap++) begin
+      if (tap_valid && tap_index == slot_tap) begin
+        slot_delays[pursuit_buffer][DELAY_W*slot_tap +: DELAY_W] <= tap_delay;
+      end
     end
   end
 
