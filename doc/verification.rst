@@ -121,12 +121,14 @@ cases of the reference model.
        period at most 4,250 cycles; prints the figures.
      - R10, cycle budget
    * - ``directed``
-     - The six directed layers at shift 5, then all six again at shift 3.
+     - The seven directed layers at shift 5, then all seven again at
+       shift 3.
      - On the vectors: the path's first tap is delay 37 and taps 2 to 8
        have amplitude 0 on every beam; the tie's first tap is delay 1; the
        zero layer is all zero; the sat layer (shift 5) and the two-path
        layer (shift 3) set the saturation flag; the repeat layer picks a
-       delay twice. Counters.
+       delay twice; the edge layer, whose transform reaches exactly
+       -32768, sets the flag at shift 3 only. Counters.
      - R1, R11, S1, S2, all-zero layer
    * - ``framing``
      - The framing stream twice, the second time with the source idling
@@ -352,6 +354,34 @@ copies of the RTL with one line changed. None of them is kept.
    * - ``report_valid`` without reset, in the four-state simulator
      - ``framing``
      - ``report_valid is unknown``
+
+Mutants
+-------
+
+Sign-off's mutant check (run ``lead-mutants-1``, 9.5 minutes) caught 27 of
+30 mutants over all modules and 20 of 20 in control logic, against bars of
+26 and 14. Each survivor was followed up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - survivor
+     - answer
+   * - ``scale_saturate``: the lower clip bound -32768 changed to -32766
+     - Only a transform output of exactly -32768 or -32767 tells the two
+       apart. The directed case now ends with the edge layer, a constant
+       -32768 on every beam, whose output at shift 5 is exactly -32768
+       without saturating; the mutant sets the saturation flag there.
+   * - ``status_bridge``: bit 6 of ``LOOP_MAX`` stuck at 0
+     - Listed as a weakness. The pass-to-pass gap is 8 cycles in every
+       layer and pursuit never stalls inside a layer, so no input at the
+       ports can make the gap reach 64. The bench checks ``LOOP_MAX``
+       between 1 and 9.
+   * - ``clock_gate``: the enable of one transform clock gate stuck at 1
+     - Listed as a weakness. A gate that never closes changes power, not
+       function, so no test at the ports can see it. The proof that would
+       set it aside did not finish on the whole design.
 
 Running the bench
 -----------------

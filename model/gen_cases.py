@@ -94,6 +94,12 @@ def zero_layer():
     return [[(0, 0)] * model.SUBBANDS for _ in range(model.BEAMS)]
 
 
+def edge_layer():
+    # A constant -32768 on every beam puts X[0] at exactly -32768 at shift 5,
+    # the edge of the range, where nothing may saturate.
+    return [[(-32768, 0)] * model.SUBBANDS for _ in range(model.BEAMS)]
+
+
 def full_scale_layer():
     # Every sample sits on a corner of the range, in the quadrant of a tone at
     # delay 37, so the transform overflows even at shift 5.
@@ -236,10 +242,16 @@ def generate(directory):
     # top cases
     write_top_case(directory, "workload", well_formed(random_layers(21, 32, 6000, 20000)), [5])
 
-    directed = [path, tie, zero, full, two_path, repeat]
+    edge = edge_layer()
+    run = model.run_engine(model.beats_from_layer(edge), 5)
+    expect(not run["saturated"] and min(min(c) for row in run["X"] for c in row) == -32768,
+           "edge layer does not reach -32768 without saturating")
+
+    directed = [path, tie, zero, full, two_path, repeat, edge]
     outputs = write_top_case(directory, "directed", well_formed(directed), [5, 3])
     side = [[word >> 63 for word in words] for _, _, words in outputs[5]]
     expect(side[3][6] == 1 and side[4][6] == 0 and outputs[3][4][2][6] >> 63 == 1, "directed saturation flags")
+    expect(side[6][6] == 0 and outputs[3][6][2][6] >> 63 == 1, "edge saturation flags")
 
     rng = random.Random(31)
     good = [well_formed([channel_layer(rng, 12000)]) for _ in range(4)]
