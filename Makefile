@@ -69,12 +69,21 @@ clean-synth:
 
 # continuous integration
 # The engine is placed in a make of its own first, so that the top is synthesized against its view.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
+CI_ENGINE_CHECKS ?= lock,design,bench
 ci:
+	@mkdir -p $(BUILD)
+	python3 model/chcomp_model.py --self-test
+	python3 model/float_check.py
+	! python3 model/float_check.py --negative > $(BUILD)/float_check_negative.log 2>&1
+	grep -q 'FAIL  taps 2 to 8 at rounding level' $(BUILD)/float_check_negative.log
+	python3 model/gen_cases.py --check
+	python3 model/check_cases.py
 	tclsh scripts/check_withdrawn.tcl --self-test
 	tclsh scripts/cell_share.tcl --self-test
 	signoff run signoff/chcomp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-chcomp
+	signoff run signoff/chcomp_engine.toml --only $(CI_ENGINE_CHECKS) --out $(BUILD)/signoff/ci-chcomp_engine
 	$(MAKE) place-engine
-	$(MAKE) synth place equivalence equivalence-placed check-withdrawn check-floorplan
+	$(MAKE) synth place equivalence equivalence-placed check-withdrawn check-floorplan checks
 	signoff run signoff/chcomp_engine.toml --early $(BUILD)/chcomp_engine/place/chcomp_engine.def --out $(BUILD)/signoff/ci-chcomp_engine.early
 	signoff run signoff/chcomp.toml --early $(BUILD)/chcomp/place/chcomp.def --out $(BUILD)/signoff/ci-chcomp.early
