@@ -31,10 +31,8 @@ TNS, ideal clocks (ps)     -4,339.8    -15,160.0
 slack, layout estimate     +1 ps       +5 ps
 =========================  ==========  ==========
 
-The log lines behind the last row::
-
-    [FLOW-040] 31632 cells, 6688 of them registers, area 8087.4; the clock of 904 ps is met with 1 ps to spare
-    [FLOW-040] 47611 cells, 7978 of them registers, area 10233.5; the clock of 904 ps is met with 5 ps to spare
+The synthesis log lines behind the last row are kept with the tools, in
+``tools/logs/synth-lanes.txt``.
 
 In both builds the latest paths run through the 16x16 products (the kernel
 multiply in pursuit, the twiddle multiply of the second transform stage),

@@ -89,20 +89,15 @@ Plain channels
 
 A trial global route of run 7 (the placer's router, M2 to M7, 25% of each
 layer held back) overflowed on 190 tracks, with its tightest area at the
-north-west corner of engine 0::
-
-    Total          8984066        531673            5.92%             4 / 10 / 190
-    [INFO GRT-9011] Tightest area (3.4, 158.5) (5.7, 160.7) um: 117% of what detailed routing can fill
+north-west corner of engine 0, at 117% of what detailed routing can fill
+(log lines in ``tools/logs/pd-top-7-8-grt.txt``).
 
 Moving the pins 3 um further from the engine rows made it worse (579
 tracks), and that placement had 527 cells in the 5 um margin west of
 engine 0, below the channel. Run 8 puts soft placement blockages over every plain channel and
 margin, so the placer keeps logic in the middle channel and repair may
 still put buffers there. 51 cells ended up outside the middle channel, and
-the same trial route overflowed on 5 tracks::
-
-    Total          8984138        535506            5.96%             2 /  0 /  5
-    [INFO GRT-9011] Tightest area (360.2, 180.1) (362.5, 182.4) um: 95% of what detailed routing can fill
+the same trial route overflowed on 5 tracks, its tightest area at 95%.
 
 Results
 -------
