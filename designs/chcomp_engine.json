@@ -51,7 +51,8 @@
       "rtl/status_bridge.sv",
       "rtl/chcomp.sv",
       "tb/sram/fakeram_256x64.sv",
-      "tb/sram/fakeram7_256x32.sv"
+      "tb/sram/fakeram7_256x32.sv",
+      "tb/chcomp_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -166,8 +166,9 @@ file                 line content
 case        beats  shifts     content
 ==========  =====  =========  ================================================
 workload    2,048  5          32 random channels, well-formed
-directed    448    5, 3       the path, tie, zero, sat, twopath, repeat
-                              and edge layers in this order, well-formed
+directed    512    5, 3       the path, tie, zero, sat, twopath, repeat
+                              and two edge layers in this order,
+                              well-formed
 framing     332    5          8 framed layers, see below
 scale       1,024  5, 3       16 random channels at a wider range of levels
                               (3 report saturation in scale.s3.out.hex)
@@ -180,9 +181,9 @@ layer, a single beat with ``ingest_last``, and a good layer. The top frames
 this as 8 layers with malformed flags 0, 1, 0, 1, 1, 0, 1, 0. The short
 layers are zero-filled. ``directed.s3.out.hex`` is there because the twopath
 layer only saturates the pursuit at shift 3. At shift 5 the sat layer still
-sets the flag, through the transform. The edge layer holds -32768 in every
-sample, so the transform's output at delay 0 is exactly -32768 at shift 5,
-the edge of the range, with the flag clear; at shift 3 it saturates.
+sets the flag, through the transform. The two edge layers are full-scale tones at delays 2 and 0 whose real part
+at shift 5 is exactly -32767 and -32768, the edge of the range, with the
+flag clear; at shift 3 both saturate.
 
 Running the model
 -----------------

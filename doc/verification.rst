@@ -121,14 +121,15 @@ cases of the reference model.
        period at most 4,250 cycles; prints the figures.
      - R10, cycle budget
    * - ``directed``
-     - The seven directed layers at shift 5, then all seven again at
+     - The eight directed layers at shift 5, then all eight again at
        shift 3.
      - On the vectors: the path's first tap is delay 37 and taps 2 to 8
        have amplitude 0 on every beam; the tie's first tap is delay 1; the
        zero layer is all zero; the sat layer (shift 5) and the two-path
        layer (shift 3) set the saturation flag; the repeat layer picks a
-       delay twice; the edge layer, whose transform reaches exactly
-       -32768, sets the flag at shift 3 only. Counters.
+       delay twice; the two edge layers, whose transform reaches exactly
+       -32767 at delay 2 and -32768 at delay 0, set the flag at shift 3
+       only. Counters.
      - R1, R11, S1, S2, all-zero layer
    * - ``framing``
      - The framing stream twice, the second time with the source idling
@@ -368,11 +369,14 @@ Sign-off's mutant check (run ``lead-mutants-1``, 9.5 minutes) caught 27 of
 
    * - survivor
      - answer
-   * - ``scale_saturate``: the lower clip bound -32768 changed to -32766
+   * - ``scale_saturate``: the lower clip bound -32768 changed to -32766,
+       in transform lane 1 of engine 6
      - Only a transform output of exactly -32768 or -32767 tells the two
-       apart. The directed case now ends with the edge layer, a constant
-       -32768 on every beam, whose output at shift 5 is exactly -32768
-       without saturating; the mutant sets the saturation flag there.
+       apart. The directed case now ends with two edge layers, full-scale
+       tones whose real part at shift 5 is exactly -32767 at delay 2
+       (lane 1) and -32768 at delay 0 (lane 0), without saturating. The
+       first of them is the seventh directed layer, so it reaches engine 6,
+       where the mutant sets the saturation flag.
    * - ``status_bridge``: bit 6 of ``LOOP_MAX`` stuck at 0
      - Listed as a weakness. The pass-to-pass gap is 8 cycles in every
        layer and pursuit never stalls inside a layer, so no input at the

@@ -94,10 +94,20 @@ def zero_layer():
     return [[(0, 0)] * model.SUBBANDS for _ in range(model.BEAMS)]
 
 
-def edge_layer():
-    # A constant -32768 on every beam puts X[0] at exactly -32768 at shift 5,
-    # the edge of the range, where nothing may saturate.
-    return [[(-32768, 0)] * model.SUBBANDS for _ in range(model.BEAMS)]
+def edge_layer(delay):
+    # A full-scale tone at delay 0 or 2, phased so that the transform's real
+    # part at that delay lands on the edge of the range at shift 5 (exactly
+    # -32768 or -32767) without saturating. Delay 0 comes out of transform
+    # lane 0 and delay 2 out of lane 1.
+    rows = []
+    for b in range(model.BEAMS):
+        row = []
+        for n in range(model.SUBBANDS):
+            v = -32768 * tone(n, delay) if delay == 0 else -32767 * tone(n, delay)
+            row.append((max(-32768, min(32767, model.rnd_half_away(v.real))),
+                        max(-32768, min(32767, model.rnd_half_away(v.imag)))))
+        rows.append(row)
+    return rows
 
 
 def full_scale_layer():
@@ -242,16 +252,18 @@ def generate(directory):
     # top cases
     write_top_case(directory, "workload", well_formed(random_layers(21, 32, 6000, 20000)), [5])
 
-    edge = edge_layer()
-    run = model.run_engine(model.beats_from_layer(edge), 5)
-    expect(not run["saturated"] and min(min(c) for row in run["X"] for c in row) == -32768,
-           "edge layer does not reach -32768 without saturating")
+    edges = [edge_layer(2), edge_layer(0)]
+    for edge, delay, value in ((edges[0], 2, -32767), (edges[1], 0, -32768)):
+        run = model.run_engine(model.beats_from_layer(edge), 5)
+        expect(not run["saturated"] and all(run["X"][delay][b][0] == value for b in range(model.BEAMS)),
+               "edge layer at delay %d does not reach %d without saturating" % (delay, value))
 
-    directed = [path, tie, zero, full, two_path, repeat, edge]
+    directed = [path, tie, zero, full, two_path, repeat] + edges
     outputs = write_top_case(directory, "directed", well_formed(directed), [5, 3])
     side = [[word >> 63 for word in words] for _, _, words in outputs[5]]
     expect(side[3][6] == 1 and side[4][6] == 0 and outputs[3][4][2][6] >> 63 == 1, "directed saturation flags")
-    expect(side[6][6] == 0 and outputs[3][6][2][6] >> 63 == 1, "edge saturation flags")
+    expect(side[6][6] == 0 and side[7][6] == 0, "edge layers saturate at shift 5")
+    expect(outputs[3][6][2][6] >> 63 == 1 and outputs[3][7][2][6] >> 63 == 1, "edge layers do not saturate at shift 3")
 
     rng = random.Random(31)
     good = [well_formed([channel_layer(rng, 12000)]) for _ in range(4)]

@@ -1058,13 +1058,13 @@ module chcomp_tb;
 
     first = case_first["directed"];
     count = case_count["directed"];
-    if (count != 7) begin
-      fail("the directed case must hold its seven layers");
+    if (count != 8) begin
+      fail("the directed case must hold its eight layers");
     end
 
     // What the specification says of each directed layer, held on the
     // vectors in their stated order: path, tie, zero, sat, twopath, repeat,
-    // edge.
+    // and the two edge layers.
     for (int tap = 1; tap < TAPS; tap++) begin
       word = layer_words[first][5][tap];
       for (int beam = 0; beam < BEAMS; beam++) begin
@@ -1095,15 +1095,17 @@ module chcomp_tb;
     if (!repeated) begin
       fail("vector: the repeated-delay layer picks no delay twice");
     end
-    if (layer_words[first + 6][5][6][63] || !layer_words[first + 6][3][6][63]) begin
-      fail("vector: the edge layer must saturate at shift 3 only");
+    for (int edge_index = 6; edge_index < 8; edge_index++) begin
+      if (layer_words[first + edge_index][5][6][63] || !layer_words[first + edge_index][3][6][63]) begin
+        fail("vector: the edge layers must saturate at shift 3 only");
+      end
     end
 
     watchdog_cycles = 30000;
     release_resets();
     write_register(REG_CTRL, 32'd1);
 
-    // all seven at shift 5, then again at shift 3
+    // all eight at shift 5, then again at shift 3
     send(first, count);
     wait_started(count);
     source_pause = 1'b1;
