@@ -361,7 +361,8 @@ Mutants
 
 Sign-off's mutant check (run ``lead-mutants-1``, 9.5 minutes) caught 27 of
 30 mutants over all modules and 20 of 20 in control logic, against bars of
-26 and 14. Each survivor was followed up:
+26 and 14. Each survivor was followed up, and with the edge layers run
+``lead-mutants-2`` caught 28 of 30 and 20 of 20:
 
 .. list-table::
    :header-rows: 1
