@@ -1,4 +1,4 @@
-# Layout by laypnr up to placement (flow/<level>/*.tcl), pictures by openroad
+# Layout by laypnr (flow/<level>/*.tcl), GDS by KLayout, pictures by openroad
 
 LAYOUT := laypnr
 PICTURE := openroad
@@ -27,9 +27,9 @@ $(BUILD)/$(1)/$(2)/$(1).odb $(5) &: $(BUILD)/$(1)/$(2)/inputs.sha
 endef
 
 # engine
-$(eval $(call layout_stage,chcomp_engine,floorplan,$(ENGINE_NETLIST) $(ENGINE_SDC) flow/chcomp_engine/pins.tcl,NETLIST=$(ENGINE_NETLIST) SDC=$(ENGINE_SDC),))
+$(eval $(call layout_stage,chcomp_engine,floorplan,$(ENGINE_NETLIST) $(ENGINE_SDC) flow/chcomp_engine/pins.tcl flow/common/abstract.tcl,NETLIST=$(ENGINE_NETLIST) SDC=$(ENGINE_SDC),))
 $(eval $(call layout_stage,chcomp_engine,pdn,$(BUILD)/chcomp_engine/floorplan/chcomp_engine.odb,,))
-$(eval $(call layout_stage,chcomp_engine,place,$(BUILD)/chcomp_engine/pdn/chcomp_engine.odb $(ENGINE_SDC),SDC=$(ENGINE_SDC) VIEWS_DIR=$(ENGINE_VIEWS),$(ENGINE_VIEWS)/chcomp_engine.lef $(ENGINE_VIEWS)/chcomp_engine.slow.lib))
+$(eval $(call layout_stage,chcomp_engine,place,$(BUILD)/chcomp_engine/pdn/chcomp_engine.odb $(ENGINE_SDC) flow/common/abstract.tcl,SDC=$(ENGINE_SDC) VIEWS_DIR=$(ENGINE_VIEWS),$(ENGINE_VIEWS)/chcomp_engine.lef $(ENGINE_VIEWS)/chcomp_engine.slow.lib))
 
 # top, on the placed engine's abstract and timing view
 TOP_ENGINE_VIEWS := ENGINE_LEF=$(ENGINE_VIEWS)/chcomp_engine.lef ENGINE_LIB=$(ENGINE_VIEWS)/chcomp_engine.slow.lib
@@ -92,3 +92,94 @@ $(eval $(call layout_step,chcomp_engine,route,$(ENGINE_STAGES)/grt/chcomp_engine
 cts-engine: $(ENGINE_STAGES)/cts/chcomp_engine.odb
 grt-engine: $(ENGINE_STAGES)/grt/chcomp_engine.odb
 route-engine: $(ENGINE_STAGES)/route/chcomp_engine.odb
+
+# GDS by KLayout from the routed DEF and the kit's cell layouts. fakeram has
+# no layout and stays an empty cell.
+KLAYOUT := klayout
+STREAM_LEFS = $(addprefix $(KIT_PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef)
+STREAM_GDS = $(wildcard $(KIT_PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(ENGINE_STAGES)/gds/chcomp_engine.gds: $(ENGINE_STAGES)/route/chcomp_engine.def flow/common/stream.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$< -rd gds_out=$@ \
+	  -rd lyt=$(KIT_PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(STREAM_LEFS))" \
+	  -rd cell_gds="$(abspath $(STREAM_GDS))" -rd empty='fakeram.*' > $(@D)/stream.log 2>&1 \
+	  || { tail -20 $(@D)/stream.log; exit 1; }
+	grep '^stream:' $(@D)/stream.log
+
+# hand-off views of the routed engine, from an SDC without driving cells
+ENGINE_VIEW_SDC := $(ENGINE_VIEWS)/chcomp_engine.view.sdc
+ROUTED_VIEWS := $(ENGINE_VIEWS)/chcomp_engine_routed.slow.lib $(ENGINE_VIEWS)/chcomp_engine_routed.fast.lib
+
+$(ENGINE_VIEW_SDC): $(ENGINE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ENGINE_VIEWS)/chcomp_engine_routed.slow.lib $(ENGINE_VIEWS)/chcomp_engine_routed.lef &: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/abstract.tcl
+	$(call layout_env,chcomp_engine) CORNER=slow VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
+	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_slow.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_slow.log; exit 1; }
+
+$(ENGINE_VIEWS)/chcomp_engine_routed.fast.lib: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl
+	$(call layout_env,chcomp_engine) CORNER=fast VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
+	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_fast.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_fast.log; exit 1; }
+
+$(ENGINE_VIEWS)/chcomp_engine_routed.typical.lib: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl
+	$(call layout_env,chcomp_engine) CORNER=typical VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
+	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_typical.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_typical.log; exit 1; }
+
+gds-engine: $(ENGINE_STAGES)/gds/chcomp_engine.gds
+views-engine: $(ROUTED_VIEWS) $(ENGINE_VIEWS)/chcomp_engine_routed.typical.lib $(ENGINE_VIEWS)/chcomp_engine_routed.lef
+
+doc/images/chcomp_engine_routed.png: $(ENGINE_STAGES)/route/chcomp_engine.odb flow/common/routed_picture.tcl scripts/shrink_png.py
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM_DIR) DEF=$(ENGINE_STAGES)/route/chcomp_engine.def \
+	  IMAGE=$(BUILD)/pictures/chcomp_engine_routed.png IMAGE_WIDTH=1600 $(PICTURE) -no_init -exit flow/common/routed_picture.tcl \
+	  > $(BUILD)/pictures/chcomp_engine_routed.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/pictures/chcomp_engine_routed.png $@ 3
+
+layout-pictures: doc/images/chcomp_engine_routed.png
+
+# top after placement, on the routed engine's views
+TOP_STAGES := $(BUILD)/chcomp
+TOP_ROUTED_VIEWS := ENGINE_SLOW_LIB=$(ENGINE_VIEWS)/chcomp_engine_routed.slow.lib ENGINE_FAST_LIB=$(ENGINE_VIEWS)/chcomp_engine_routed.fast.lib
+TOP_STEP_INPUTS := $(TOP_SDC) flow/chcomp/open_stage.tcl $(ROUTED_VIEWS)
+$(eval $(call layout_step,chcomp,cts,$(TOP_STAGES)/place/chcomp.odb,$(TOP_STEP_INPUTS),SDC=$(TOP_SDC) $(TOP_ROUTED_VIEWS),))
+$(eval $(call layout_step,chcomp,grt,$(TOP_STAGES)/cts/chcomp.odb,$(TOP_STEP_INPUTS),SDC=$(TOP_SDC) $(TOP_ROUTED_VIEWS) LAYOUT_THREADS=$(ROUTE_THREADS),))
+$(eval $(call layout_step,chcomp,route,$(TOP_STAGES)/grt/chcomp.odb,$(TOP_STEP_INPUTS),SDC=$(TOP_SDC) $(TOP_ROUTED_VIEWS) LAYOUT_THREADS=$(ROUTE_THREADS),$(TOP_STAGES)/route/chcomp.def))
+
+.PHONY: cts-top grt-top route-top
+cts-top: $(TOP_STAGES)/cts/chcomp.odb
+grt-top: $(TOP_STAGES)/grt/chcomp.odb
+route-top: $(TOP_STAGES)/route/chcomp.odb
+
+$(TOP_STAGES)/gds/chcomp.gds: $(TOP_STAGES)/route/chcomp.def $(ENGINE_STAGES)/gds/chcomp_engine.gds flow/common/stream.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$< -rd gds_out=$@ \
+	  -rd lyt=$(KIT_PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(STREAM_LEFS) $(ENGINE_VIEWS)/chcomp_engine.lef)" \
+	  -rd cell_gds="$(abspath $(STREAM_GDS) $(ENGINE_STAGES)/gds/chcomp_engine.gds)" -rd empty='fakeram.*' > $(@D)/stream.log 2>&1 \
+	  || { tail -20 $(@D)/stream.log; exit 1; }
+	grep '^stream:' $(@D)/stream.log
+
+.PHONY: gds-top
+gds-top: $(TOP_STAGES)/gds/chcomp.gds
+
+# top abstract, with the sensor corridor open
+TOP_VIEWS := $(BUILD)/chcomp/views
+$(TOP_VIEWS)/chcomp.lef: $(TOP_STAGES)/route/chcomp.odb flow/chcomp/views.tcl flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call layout_env,chcomp) VIEWS_DIR=$(TOP_VIEWS) $(LAYOUT) -exit flow/chcomp/views.tcl > $(TOP_VIEWS)/views.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/views.log; exit 1; }
+	grep -E '^(views|abstract):' $(TOP_VIEWS)/views.log
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/chcomp.lef
+
+doc/images/chcomp_routed.png: $(TOP_STAGES)/route/chcomp.odb flow/common/routed_picture.tcl scripts/shrink_png.py
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM_DIR) DEF=$(TOP_STAGES)/route/chcomp.def \
+	  EXTRA_LEF=$(ENGINE_VIEWS)/chcomp_engine.lef IMAGE=$(BUILD)/pictures/chcomp_routed.png IMAGE_WIDTH=2400 \
+	  $(PICTURE) -no_init -exit flow/common/routed_picture.tcl > $(BUILD)/pictures/chcomp_routed.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/pictures/chcomp_routed.png $@ 4
+
+layout-pictures: doc/images/chcomp_routed.png
