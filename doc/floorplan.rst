@@ -6,14 +6,15 @@ with its six SRAMs and placed eight times in the top, ``chcomp``, as a
 block. Both floorplans follow the data flow: ingest enters at the west,
 results leave at the east, and the SRAMs sit where the passes read and
 write them. The scripts are in ``flow/`` (settings, floorplan, power grid,
-pins and placement for each level, scan and reports in ``flow/common``),
-and ``tools/layout.mk`` runs them. ``scripts/check_floorplan.py`` holds the
+pins, placement, clock tree, global and detailed routing and views for
+each level, and the shared parts in ``flow/common``), and
+``tools/layout.mk`` runs them. ``scripts/check_floorplan.py`` holds the
 placed levels to the targets on this page.
 
-Every figure below comes from one of the runs recorded in ``runs/``:
-``pd-engine-4`` for the engine and ``pd-top-8`` for the top, on netlists of
-44,685 engine cells and 21,106 top cells. The sizes move with the netlist,
-since the scripts derive them again on every run.
+Every figure below names the run in ``runs/`` that made it. The floorplan
+figures come from ``pd-engine-4`` for the engine and ``pd-top-8`` for the
+top, on netlists of 44,685 engine cells and 21,106 top cells. The sizes
+move with the netlist, since the scripts derive them again on every run.
 
 Engine
 ------
@@ -38,6 +39,18 @@ The pins are ordered by port name. The ingest bus (``ing_*``) and
 the ingest unit. Clock, reset, test and scan ports take the next 15%, and
 the result port (``res_*``) the east 40%. Each pin is an M5 shape on a
 free track at a pitch of 0.192 um, clear of the power straps on M5.
+
+The top reaches each pin on M5 from outside the engine, and its router
+drops a via to M6 on the pin. The engine's abstract would otherwise cover
+M1 to M6 of the whole engine, pins included, so every pin gets a window
+on M5 and M6 that reaches two spacings (0.048 um) beside it and four
+below it. Inside the engine, routing blockages keep the engine's own router
+out of the window except on the pin's track, and the abstract leaves the
+window open. The technology LEF prices an obstruction as wide metal, which
+asks 0.072 um on M5, so the strips of cover between the windows carry the
+layer's own width as ``DESIGNRULEWIDTH``. Without the windows the top's
+first detailed route left 2,445 shorts at the engine pins
+(``runs/top_closing.rst``).
 
 =======================  ===========  ======================  ===========
 macro                    master       origin (um)             orientation
@@ -310,6 +323,74 @@ Timing repair comes after the clock tree. The worst paths of each level
 are in ``build/<level>/place/timing_ss.rpt``. All of these figures rest on
 the typical-only SRAM views and, at the top, on the placed engine's timing
 view, so they are estimates.
+
+Clock tree and routing
+----------------------
+
+The engine goes on from placement in three stages, each starting from a
+copy of the database before it: the clock tree with repair, global
+routing with repair, and detailed routing with fill. Each stage saves its
+database and DEF under ``build/chcomp_engine/<stage>/``, the routed one
+before extraction. The GDS is streamed from the routed DEF with the kit's
+cell layouts, and the views for the top are written from the routed
+database. The settings are in ``flow/chcomp_engine/closing_settings.tcl``.
+
+.. image:: images/chcomp_engine_routed.png
+   :width: 400
+
+Repair sees SS and FF at once. After the tree the constraints are read
+again, so the port budgets count from the mean register latency, and the
+scan enable and test mode ports are left free, so the shift paths get
+hold repair as well. The hold margin is 15 ps, for the wires that detailed
+routing adds. The SRAM inputs need about 50 ps of hold, which their
+Liberty asks for, so they need no margin of their own.
+
+The tree is built from LVT buffers (BUFx4, BUFx8 and BUFx12) with clock
+wires priced on M5, at most 30 ps of skew and a slew of 50 ps at the
+registers. Every SRAM is clocked through the ICG of its wrapper. The
+gates come off the clock while the tree is built, so the SRAMs get no tree
+of their own, and each then goes onto the register leaf nearest to it.
+They are sized up to ICGx5 first, because an ICGx1 drives the 25 fF SRAM
+clock pin with over 300 ps of slew. Every port gets a buffer before the
+tree, so that no port meets logic directly.
+
+Signals route on M2 to M6. The rows are then filled with the FILLER and
+FILLERxp5 cells of each threshold voltage. ASAP7's LEF has no antenna
+rules, so the antenna steps find nothing here.
+
+The views for the top are written one corner a session, from the
+functional SDC without its ``set_driving_cell`` line, which
+``write_timing_model`` would add into every arc. They are
+``chcomp_engine_routed.slow.lib``, ``.typical.lib`` and ``.fast.lib`` and
+the abstract ``chcomp_engine_routed.lef`` in ``build/chcomp_engine/views/``,
+which has the pin windows above.
+
+==========================  ===============  ===============  ===========
+figure                      CTS              route            sign-off
+==========================  ===============  ===============  ===========
+worst setup, SS (ps)        +0.9             +15.7            +22.8
+worst hold, FF (ps)         +14.8            +11.3            +12.3
+utilization                 55.29%           55.57%           n/a
+clock latency at SS (ps)    254.6 to 263.3   n/a              n/a
+SRAM clock latency (ps)     264.6 to 286.0   n/a              n/a
+router violations           n/a              0                n/a
+==========================  ===============  ===============  ===========
+
+These are from runs ``cts-engine-5``, ``route-engine-4`` and
+``engine-slack-3`` (``runs/engine_closing.rst``), with estimated wires
+after the tree and extracted wires after routing. The utilization under
+route is that of global routing, before fill.
+
+At the top the same stages run on the routed engine's views, with trees
+for ``clk`` and ``pclk`` and signals on M2 to M7. The router keeps out of
+the sensor corridor, and the top's abstract (``build/chcomp/views/``) is
+written with the corridor cut out of its M5 and M6 cover. Run
+``route-top-5`` routed with no violation, and sign-off (``top-slack-2``)
+met setup by 28.1 ps and hold by 13.6 ps. Its electrical check still
+fails on the slew of the scan enable root (``runs/top_closing.rst``).
+
+.. image:: images/chcomp_routed.png
+   :width: 480
 
 Checks
 ------

@@ -4,7 +4,6 @@ set start [clock milliseconds]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] closing_settings.tcl]
 source [file join [file dirname [info script]] .. common kit.tcl]
-source $flow_dir/common/report_timing.tcl
 source $flow_dir/common/corners.tcl
 set out $::env(BUILD_DIR)/cts
 file mkdir $out
@@ -18,6 +17,10 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set_dont_touch [get_cells scan_en_tree_*]
+
+# A buffer at every port, so no port meets logic directly
+buffer_ports
+detailed_placement
 
 # SRAM clock gates
 # Each SRAM is clocked through the ICG of its wrapper. Left on the tree, the
@@ -37,9 +40,8 @@ foreach inst [$block getInsts] {
   if {$driver eq {} || ![string match ICG* [[$driver getMaster] getName]]} {
     error "cts: [$inst getName] is not clocked through a clock gate"
   }
-  set clock_pin [$driver findITerm CLK]
-  lappend sram_gates [list $driver [$clock_pin getNet] $inst]
-  $clock_pin disconnect
+  [$driver findITerm CLK] disconnect
+  lappend sram_gates [list $driver $inst]
   # An ICGx1 drives the 25 fF SRAM clock pin with over 300 ps of slew.
   $driver swapMaster [[ord::get_db] findMaster $sram_gate_master]
 }
@@ -104,7 +106,7 @@ estimate_parasitics -placement
 set register_latency [clock_latency $register_pins]
 puts [format "cts: mean register latency %.1f ps" $register_latency]
 foreach gate $sram_gates {
-  lassign $gate icg root sram
+  lassign $gate icg sram
   set best {}
   dict for {net driver} $leaves {
     set gap [distance $icg $driver]
@@ -138,7 +140,6 @@ set_propagated_clock [all_clocks]
 release_test_controls
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $out/skew.rpt
-puts "cts: [string trim [exec grep -E {^ *[-0-9.]+ +[-0-9.]+ +[-0-9.]+ *$|skew} $out/skew.rpt | head -3]]"
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin

@@ -4,6 +4,7 @@ set start [clock milliseconds]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common kit.tcl]
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/abstract.tcl
 set out $::env(BUILD_DIR)/floorplan
 file mkdir $out
 
@@ -172,6 +173,7 @@ foreach inst [concat $bank_a $bank_b $matrix] {
 }
 
 source [file join $flow_dir chcomp_engine pins.tcl]
+block_pin_windows $block $pin_layer $pin_window_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 write_db $out/$design.odb

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common kit.tcl]
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report_timing.tcl
+source $flow_dir/common/abstract.tcl
 set out $::env(BUILD_DIR)/place
 file mkdir $out
 
@@ -59,5 +60,6 @@ write_verilog $out/$design.v
 set views $::env(VIEWS_DIR)
 file mkdir $views
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
+open_pin_windows $views/$design.lef $pin_layer $pin_window_layer
 write_timing_model -library_name ${design}_slow $views/$design.slow.lib
 puts "place: done in [elapsed $start] s"

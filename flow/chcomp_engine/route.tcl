@@ -30,7 +30,9 @@ global_connect
 check_placement -verbose
 
 detailed_route -check_only -output_drc $out/drc_final.rpt -verbose 0
-set count [llength [regexp -all -inline -line {^\s*violation type} [exec cat $out/drc_final.rpt]]]
+set channel [open $out/drc_final.rpt]
+set count [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+close $channel
 puts "route: $count router violations after fill"
 
 write_db $out/$design.odb

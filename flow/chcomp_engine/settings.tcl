@@ -22,6 +22,7 @@ set top_layer M6
 # pins
 set pin_edge north
 set pin_layer M5
+set pin_window_layer M6
 set pin_pitch 0.192
 set west_pins {ing_* cfg_*}
 set east_pins {res_*}

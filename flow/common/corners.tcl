@@ -32,7 +32,7 @@ proc read_corner_libraries {corners dir} {
   }
 }
 
-# Setup and hold over the loaded corners with the current parasitics, a file each
+# Setup and hold over the loaded corners with the current parasitics, in one file
 proc report_corner_timing {dir} {
   set wns [sta::worst_slack_cmd max]
   set tns [sta::total_negative_slack_cmd max]

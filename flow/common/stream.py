@@ -30,6 +30,9 @@ config = options.lefdef_config
 config.lef_files = lef_files
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
+# Placement blockages and regions are floorplan aids, not mask data.
+config.produce_placement_blockages = False
+config.produce_regions = False
 options.lefdef_config = config
 
 layout = pya.Layout()
@@ -37,39 +40,45 @@ layout.dbu = technology.dbu
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Cells of the kit replace their LEF abstracts. A macro that the kit ships
-# without layout stays as an empty cell, which sign-off takes as a black box.
-libraries = []
+# Cells of the kit, and the layouts of hardened blocks, replace their LEF
+# abstracts. Each GDS is read into the same layout, so a cell that two files
+# hold (a standard cell inside a block, say) stays one cell. A macro that the
+# kit ships without layout stays an empty cell, which sign-off takes as a
+# black box.
+abstracts = [cell.name for cell in layout.each_cell()
+             if cell.cell_index() != top.cell_index() and cell.name in macros]
+for name in abstracts:
+    layout.cell(name).clear()
+
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in cell_gds.split():
     library = pya.Layout()
     library.read(path)
-    libraries.append(library)
+    if abs(library.dbu - layout.dbu) > 1e-12:
+        print(f"stream: {path} has a database unit of {library.dbu}, not {layout.dbu}")
+        sys.exit(1)
+    layout.read(path, merge)
+
+# library cells that the design does not use
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
 
 missing = []
 empty_cells = []
-for cell in list(layout.each_cell()):
-    if cell.cell_index() == top.cell_index() or cell.name not in macros:
+for name in abstracts:
+    cell = layout.cell(name)
+    if not cell.is_empty():
         continue
-    source = None
-    for library in libraries:
-        if library.has_cell(cell.name):
-            source = library.cell(cell.name)
-            break
-    cell.clear()
-    if source is None:
-        if allowed_empty and allowed_empty.fullmatch(cell.name):
-            empty_cells.append(cell.name)
-        else:
-            missing.append(cell.name)
-        continue
-    if abs(source.layout().dbu - layout.dbu) > 1e-12:
-        print(f"stream: {cell.name} has a database unit of {source.layout().dbu}, not {layout.dbu}")
-        sys.exit(1)
-    cell.copy_tree(source)
+    if allowed_empty and allowed_empty.fullmatch(name):
+        empty_cells.append(name)
+    else:
+        missing.append(name)
 
 if missing:
     print(f"stream: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
     sys.exit(1)
 
 layout.write(gds_out)
-print(f"stream: {gds_out} written, top cell {top.name}, {len(empty_cells)} empty macros ({' '.join(sorted(set(empty_cells)))})")
+print(f"stream: {gds_out} written, top cell {top.name}, {len(empty_cells)} empty macros ({' '.join(sorted(empty_cells))})")

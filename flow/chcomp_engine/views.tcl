@@ -1,0 +1,42 @@
+# Engine hand-off views from the routed database: one corner a session, and
+# the abstract from the slow session. With several corners loaded, every
+# view would get the slow clock-to-output.
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] closing_settings.tcl]
+source [file join [file dirname [info script]] .. common kit.tcl]
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/abstract.tcl
+set corner $::env(CORNER)
+set out $::env(VIEWS_DIR)
+file mkdir $out
+
+# sign-off also times a typical corner
+set tt_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend tt_libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
+  }
+}
+foreach lib [dict get [dict create slow $ss_libs typical $tt_libs fast $ff_libs] $corner] {
+  read_liberty $lib
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+read_db $::env(BUILD_DIR)/route/$design.odb
+
+# The view SDC has no set_driving_cell, which write_timing_model would count
+# into every arc.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+write_timing_model -library_name ${design}_routed_$corner $out/${design}_routed.$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/${design}_routed.lef
+  open_pin_windows $out/${design}_routed.lef $pin_layer $pin_window_layer
+}
+puts "views: $corner view written"
