@@ -128,6 +128,16 @@ $(ENGINE_VIEWS)/chcomp_engine_routed.typical.lib: $(ENGINE_STAGES)/route/chcomp_
 	$(call layout_env,chcomp_engine) CORNER=typical VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
 	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_typical.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_typical.log; exit 1; }
 
+# views of the placed engine at every corner, for the top's early checks
+PLACED_VIEWS := $(foreach corner,slow typical fast,$(ENGINE_VIEWS)/chcomp_engine_placed.$(corner).lib)
+
+$(ENGINE_VIEWS)/chcomp_engine_placed.%.lib: $(ENGINE_STAGES)/place/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl
+	$(call layout_env,chcomp_engine) CORNER=$* STAGE=place VIEW_NAME=chcomp_engine_placed VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
+	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_placed_$*.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_placed_$*.log; exit 1; }
+
+.PHONY: views-engine-placed
+views-engine-placed: $(PLACED_VIEWS)
+
 gds-engine: $(ENGINE_STAGES)/gds/chcomp_engine.gds
 views-engine: $(ROUTED_VIEWS) $(ENGINE_VIEWS)/chcomp_engine_routed.typical.lib $(ENGINE_VIEWS)/chcomp_engine_routed.lef
 
