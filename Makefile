@@ -70,7 +70,7 @@ clean-synth:
 # continuous integration
 # The engine is placed in a make of its own first, so that the top is synthesized against its view.
 CI_CHECKS ?= lock,design,bench,mutants
-CI_ENGINE_CHECKS ?= lock,design,bench
+CI_ENGINE_CHECKS ?= lock,design,bench,mutants
 ci:
 	@mkdir -p $(BUILD)
 	python3 model/chcomp_model.py --self-test
@@ -86,4 +86,6 @@ ci:
 	$(MAKE) place-engine
 	$(MAKE) synth place equivalence equivalence-placed check-withdrawn check-floorplan checks
 	signoff run signoff/chcomp_engine.toml --early $(BUILD)/chcomp_engine/place/chcomp_engine.def --out $(BUILD)/signoff/ci-chcomp_engine.early
-	signoff run signoff/chcomp.toml --early $(BUILD)/chcomp/place/chcomp.def --out $(BUILD)/signoff/ci-chcomp.early
+	$(MAKE) views-engine-placed
+	signoff run signoff/chcomp.toml --early $(BUILD)/chcomp/place/chcomp.def --out $(BUILD)/signoff/ci-chcomp.early \
+	  -D engine_lef=$(BUILD)/chcomp_engine/views/chcomp_engine.lef -D engine_lib=$(BUILD)/chcomp_engine/views/chcomp_engine_placed

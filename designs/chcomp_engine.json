@@ -60,8 +60,20 @@
     ],
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=directed",
+      "+test=framing",
+      "+test=mask",
+      "+test=scale",
+      "+test=backpressure",
+      "+test=core_reset_even",
+      "+test=core_reset_odd",
+      "+test=apb_reset_even",
+      "+test=apb_reset_odd",
+      "+test=status",
+      "+test=engines"
+    ],
+    "seconds": 40
   },
   "spec": "doc/specification.rst",
   "model": "model/chcomp_model.py",

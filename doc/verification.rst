@@ -388,6 +388,40 @@ Sign-off's mutant check (run ``lead-mutants-1``, 9.5 minutes) caught 27 of
        function, so no test at the ports can see it. The proof that would
        set it aside did not finish on the whole design.
 
+At the engine's level the check draws its mutants from the engine's
+modules alone and tests every copy through the same twelve runs. Run
+``lead-engine-mutants-1`` caught 28 of 30 and 16 of 20 in control logic
+(bars 26 and 14). An earlier run with the workload alone
+(``engine-full-1``) caught only 25 of 30, which is why the engine's
+configuration now lists all twelve runs. The survivors are open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - survivor
+     - state
+   * - ``transform``: reset value of ``bank_wr_half`` inverted
+     - Weakness: the half select matters only with ``bank_wr_en``, which
+       resets low, so no output changes.
+   * - ``fft_stage``: rounding constant 8192 changed to 8194 in the
+       constant multiply of stage 2
+     - Open: only products whose low 14 bits are 8190 or 8191 tell the two
+       apart, about 1 in 8,000. A layer searched with the model's stage
+       trace to hit that case is the better test still to be written.
+   * - ``engine_control``: the write of a buffer's shift always taken
+     - Open: needs a shift change between the ingest of two layers into
+       one engine while the other buffer is still in use.
+   * - ``transform``: the unit's clock gate always enabled
+     - Weakness: power only.
+   * - ``result``: ``magnitude_busy`` with ``compare_valid`` inverted
+     - Open: the busy flag only delays the result unit; a run with results
+       arriving back to back at the c_max search would show it.
+   * - ``pursuit``: the gap counter's start condition stuck at 1
+     - Open: ``LOOP_MAX`` is checked between 1 and 9, and the stuck
+       condition still gives a gap within that range; the ``engines`` run
+       should check the exact gap of 8.
+
 Running the bench
 -----------------
 

@@ -98,3 +98,84 @@ record says otherwise, in ns. Area is the core area in um².
      - n/a
      - n/a
      - 87,954 (cells)
+   * - pd-engine-1, ``engine_placement.rst``
+     - chcomp_engine
+     - placement
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 20,021
+   * - pd-engine-4, ``engine_placement.rst``
+     - chcomp_engine
+     - placement
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 20,021
+   * - pd-top-1, ``top_placement.rst``
+     - chcomp
+     - placement
+     - -0.200
+     - -14.38
+     - n/a
+     - n/a
+     - n/a
+     - 206,419
+   * - pd-top-7, ``top_placement.rst``
+     - chcomp
+     - placement
+     - -0.021
+     - -0.036
+     - n/a
+     - 190 tracks (trial)
+     - n/a
+     - 206,419
+   * - pd-top-8, ``top_placement.rst``
+     - chcomp
+     - placement
+     - -0.043
+     - -0.077
+     - n/a
+     - 5 tracks (trial)
+     - n/a
+     - 206,419
+   * - pd-top-9, ``top_corridor.rst``
+     - chcomp
+     - placement
+     - 0
+     - 0
+     - n/a
+     - 7 edges (trial)
+     - n/a
+     - 206,419
+   * - route-engine-4 / engine-slack-3, ``engine_closing.rst``
+     - chcomp_engine
+     - route, sign-off slack
+     - 0
+     - 0
+     - +0.0123
+     - none
+     - 0
+     - 20,021
+   * - route-top-5 / top-slack-2, ``top_closing.rst``
+     - chcomp
+     - route, sign-off slack
+     - 0
+     - 0
+     - +0.0136
+     - none
+     - 0 (router)
+     - 206,419
+   * - engine-full-1, ``engine_signoff.rst``
+     - chcomp_engine
+     - whole sign-off
+     - 0 (+0.0228)
+     - 0
+     - +0.0123
+     - none
+     - 0
+     - 20,021

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/chcomp/synth/chcomp.v"
+def = "build/chcomp/route/chcomp.def"
+gds = "build/chcomp/gds/chcomp.gds"
 
 [[mode]]
 name = "func"
@@ -12,10 +14,17 @@ sdc = ["constraints/chcomp.func.sdc"]
 name = "shift"
 sdc = ["constraints/chcomp.shift.sdc"]
 
+# The routed engine's views; early checks before the engine is routed take
+# the placed engine's with -D engine_lef=... -D engine_lib=...
+[vars]
+engine_lef = "build/chcomp_engine/views/chcomp_engine_routed.lef"
+engine_lib = "build/chcomp_engine/views/chcomp_engine_routed"
+
 [[macro]]
 name = "chcomp_engine"
-lef = "build/chcomp_engine/views/chcomp_engine.lef"
-lib = { slow = "build/chcomp_engine/views/chcomp_engine.slow.lib" }
+lef = "$engine_lef"
+gds = "build/chcomp_engine/gds/chcomp_engine.gds"
+lib = { slow = "$engine_lib.slow.lib", typical = "$engine_lib.typical.lib", fast = "$engine_lib.fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

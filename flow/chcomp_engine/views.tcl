@@ -24,7 +24,9 @@ foreach lib [dict get [dict create slow $ss_libs typical $tt_libs fast $ff_libs]
 foreach lib $macro_libs {
   read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/route/$design.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
+set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "${design}_routed"}]
+read_db $::env(BUILD_DIR)/$stage/$design.odb
 
 # The view SDC has no set_driving_cell, which write_timing_model would count
 # into every arc.
@@ -32,10 +34,15 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# A placed database has no wires yet, so its views rest on estimated ones.
+if {$stage eq "route"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
-write_timing_model -library_name ${design}_routed_$corner $out/${design}_routed.$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name ${name}_$corner $out/$name.$corner.lib
+if {$corner eq "slow" && $stage eq "route"} {
   write_abstract_lef -bloat_occupied_layers $out/${design}_routed.lef
   open_pin_windows $out/${design}_routed.lef $pin_layer $pin_window_layer
 }

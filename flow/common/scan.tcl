@@ -277,9 +277,10 @@ proc buffer_tree {block net_name master_name fanout} {
     set next {}
     set index 0
     foreach group [cluster_loads $items $fanout] {
-      set name ${net_name}_tree_${level}_$index
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # Buffer and net take different names, since a netlist reader may
+      # not allow one name for both.
+      set buffer [odb::dbInst_create $block $master ${net_name}_buffer_${level}_$index]
+      set net [odb::dbNet_create $block ${net_name}_tree_${level}_$index]
       [$buffer findITerm Y] connect $net
       set sum_x 0
       set sum_y 0

@@ -1,0 +1,56 @@
+First whole sign-off of the engine
+==================================
+
+Run ``engine-full-1`` was the first whole ``signoff run`` of
+``chcomp_engine``, on the routed database of ``route-engine-4`` (DEF and
+GDS as named in ``signoff/chcomp_engine.toml``), with 6 cores. It took
+21.6 minutes and ended ``SIGNOFF FAIL`` with 18 checks passed.
+
+What passed
+-----------
+
+The layout and timing groups that read the database directly all passed:
+placement, macros, grid, routing (0 router markers), DRC (0 markers beyond
+the rules that stock blocks break, on 42 of 208 windows), LVS, corners,
+clocks, electrical, sdc, constrained, exceptions and slack, with these
+figures::
+
+    setup_slack_ns=0.022752 hold_slack_ns=0.012273 period_ns=0.9042
+    synth_cells=44860 core_area_um2=20021 cell_area_um2=7541 wire_length_um=2.443e+05
+
+The bench passed through the top's bench on all eight copies, and the goals
+passed (layer period 4,181 cycles, loop 8 cycles).
+
+What failed, and why
+--------------------
+
+Eight checks stopped on one cause. The netlist written from the database
+named a scan enable buffer and the net it drives alike
+(``scan_en_tree_0_0``), which the netlist reader refuses::
+
+    ERROR: Cannot add cell `\scan_en_tree_0_0' because a signal with the same name was already created
+
+That stopped rtl, structure, crossings, equiv, power, ir and gatesim, and
+left 352 nets of the scan enable tree without parasitics in ``parasitics``.
+The tree's buffers are now named ``scan_en_buffer_*`` and their nets
+``scan_en_tree_*`` (``flow/common/scan.tcl``), and the engine is being
+placed and routed again with that change.
+
+The other misses are real and are the next work:
+
+=================  ==========================================================
+check              miss
+=================  ==========================================================
+coverage           lines 83.5%, branches 86.0% (bar 90%); the uncovered
+                   lines are listed in the run's ``coverage/uncovered.txt``
+mutants            25 of 30 with the workload run alone; with all twelve
+                   runs in the engine's configuration, 28 of 30 (run
+                   ``lead-engine-mutants-1``, see the test plan)
+record             no row in ``runs/signoff.csv`` yet
+=================  ==========================================================
+
+Not run
+-------
+
+The top has had no whole sign-off run. frozen, rebuilt, levels and faults
+had nothing to judge at this level.
