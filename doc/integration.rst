@@ -8,8 +8,8 @@ lists what chip integration needs to place, connect and time it.
 Placement and pins
 ------------------
 
-The block is a 3:2 rectangle of about 478 x 319 um (the exact outline is in
-its LEF). Ingest, ``clk``, ``rst_n`` and the scan inputs are on the west
+The block is a 3:2 rectangle of 556.4 x 371.0 um (run ``pd-top-9``; the
+exact outline is in its LEF). Ingest, ``clk``, ``rst_n`` and the scan inputs are on the west
 edge, because the channel estimator adjoins there. The report stream, APB,
 ``pclk``, ``presetn`` and the scan outputs are on the east edge, toward the
 fronthaul packer. Signals use M1 to M7 inside the block, and the block's
@@ -19,9 +19,12 @@ layer below M10, which ASAP7 does not have. Route around it.
 The keep-out for the chip's thermal sensor and process monitor is a 30 x
 30 um hole in the middle channel, between the engine rows. It holds no
 cells of the block, and M1 to M4 are free of the block's wires there. A
-corridor 4 um wide on M5 and M6 runs from the keep-out south to the die
-edge for the sensor's signals (eight, to be confirmed); it is open in the
-block's LEF.
+corridor 4 um wide on M5 and M6 runs from the keep-out's south side to the
+channel between engine columns 2 and 3 and down it to the south edge, for
+the sensor's signals (eight, to be confirmed); it is open on M5 and M6 in
+the block's LEF. The keep-out itself is still covered on M1 to M4 in the
+LEF, so how the sensor's pins reach the corridor is to be settled with
+chip integration.
 
 Clocks and resets
 -----------------

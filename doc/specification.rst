@@ -322,8 +322,9 @@ Engine
 The engine is a rectangle sized as (cells + taps + macros) / 0.53, which
 is how sign-off counts utilization, from the synthesis with scan flops.
 The macros take 3,511 um²: four 256x64 halves of 16.72 x 42.0 um and two
-256x32 macros of 8.36 x 42.0 um. With about 4,200 um² of cells the core is
-about 14,700 um², for example 110 x 134 um. Bank A stands on the west edge
+256x32 macros of 8.36 x 42.0 um. With the first synthesis's 6,446 um² of
+cells, the scan flops, the scan enable tree and the taps, the core is
+20,021 um², 128.7 x 155.5 um (run ``pd-engine-4``). Bank A stands on the west edge
 as a stack of two halves mirrored (MY) and bank B on the east edge (R0), so
 both have their pins, which are all on one edge and on M4, facing the
 center, and every pass runs across the middle. The two matrix macros stand
@@ -340,8 +341,8 @@ and the top row MX with pins south, so every engine faces the middle
 channel. With engine width w and height h, the outline is 4w + 3g + 2e
 wide and 2h + c + 2e high at 3:2, with g = 10 um between engines, e = 5 um
 to the die edge and a middle channel c of at least 38 um (the keep-out
-plus 4 um each side). With a 110 x 134 um engine that gives about 478 x 319
-um. The middle channel carries the ingest bus with its register stages,
+plus 4 um each side). With the 128.7 x 155.5 um engine that gives
+556.4 x 371.0 um with a middle channel of 49.7 um (run ``pd-top-9``). The middle channel carries the ingest bus with its register stages,
 the result buses and the top logic: dispatch at the west, merge, quantizer
 and APB at the east. The other channels are plain and at most 12 um wide.
 
@@ -352,8 +353,9 @@ the position of highest temperature by a proxy: the per-instance power of
 the routed top and engines, spread over about 100 um, searched over
 positions between the rows. Until that run exists it stands under engine
 column 3 from the west. A corridor 4 um wide on M5 and M6 leads from the
-keep-out south through the channel beside it to the die edge, for the
-sensor's signals. It is blocked to the top's router and left open in the
+keep-out along its south side to the nearest plain channel between engine
+columns, and down that channel to the south die edge, for the sensor's
+signals. It is blocked to the top's router and left open in the
 top's LEF, so chip integration can route there. The corridor is sized for
 eight signals at the M5 and M6 pitch with shielding; the count is to be
 confirmed at chip integration.

@@ -50,7 +50,33 @@ puts "cts: [llength $sram_gates] SRAM clock gates taken off the clock"
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -buf_list $cts_buffers
 puts "cts: tree built after [elapsed $start] s"
 
-# Register leaves: the nets that reach flop clock pins, with their drivers.
+# True when a clock net lies below a clock gate: the SRAM gates must hang on
+# the free clock, or a unit's own enable would stop its SRAM.
+proc behind_clock_gate {net} {
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Register leaves of the free clock: the nets that reach flop clock pins
+# with no clock gate above them, with their drivers.
 proc register_leaves {block} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -58,7 +84,7 @@ proc register_leaves {block} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]] || [behind_clock_gate $net]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -113,6 +139,9 @@ foreach gate $sram_gates {
     if {$best eq {} || $gap < [lindex $best 0]} {
       set best [list $gap $net $driver]
     }
+  }
+  if {$best eq {}} {
+    error "cts: no leaf of the free clock for [$icg getName]"
   }
   lassign $best gap leaf driver
   set choices [list [$block findNet $leaf] [[$driver findITerm A] getNet]]
