@@ -57,7 +57,10 @@ from the bumps to the engines' pins and 0.5% inside each engine.
 Views
 -----
 
-``make views`` builds, under ``build/views/``, the block's GDS, LEF,
-Liberty for the SS, TT and FF corners, the routed netlist, SPEF and the
-SDC of each mode. Figures resting on the SRAM models are estimates,
-because the kit gives the SRAMs a typical timing view only.
+``make gds-engine views-engine`` builds the engine's GDS, its LEF and its
+Liberty for the slow, typical and fast corners under ``build/chcomp_engine``,
+and ``make gds-top views-top`` the top's GDS and LEF under ``build/chcomp``.
+The routed netlists and DEF of both levels are in their ``route`` folders.
+A single ``make views`` target that also writes the top's Liberty, SPEF and
+the SDC of each mode is not written yet. Figures resting on the SRAM models
+are estimates, because the kit gives the SRAMs a typical timing view only.

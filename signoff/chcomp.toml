@@ -71,3 +71,40 @@ reason = "scan chains are stitched by placement after synthesis"
 what = "unread_input"
 names = ["apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "no register field lies above bit 7"
+
+# Clock-domain crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.fetch_ack", "u_apb_regs.pending", "u_apb_regs.status_req", "u_config_fetch.fetch_req", "u_status_bridge.status_ack", "u_status_bridge.core_alive"]
+reason = "request and acknowledge levels of the four-phase configuration fetch and status read, and the core-alive level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "the core reset port into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1"]
+modes = ["func"]
+reason = "the APB reset port into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_enable", "u_apb_regs.held_mask", "u_apb_regs.held_shift"]
+reason = "configuration held in pclk during a fetch, loaded in clk when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.status_index"]
+to = ["u_status_bridge.status_data"]
+reason = "register index held in pclk during a status read, used in clk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_bridge.status_data"]
+to = ["u_apb_regs.apb_rdata"]
+reason = "status word held in clk during a status read, loaded in pclk when the synchronized acknowledge arrives"
