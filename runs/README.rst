@@ -179,3 +179,30 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 20,021
+   * - engine-full-2, ``engine_signoff.rst``
+     - chcomp_engine
+     - whole sign-off, stopped
+     - 0
+     - 0
+     - n/a
+     - none
+     - n/a
+     - 20,021
+   * - engine-full-3, ``engine_signoff.rst``
+     - chcomp_engine
+     - whole sign-off
+     - 0
+     - 0
+     - see record
+     - none
+     - n/a
+     - 20,021
+   * - top-full-1, ``top_signoff.rst``
+     - chcomp
+     - whole sign-off
+     - 0
+     - 0
+     - see record
+     - none
+     - n/a
+     - 206,419

@@ -33,8 +33,41 @@ named a scan enable buffer and the net it drives alike
 That stopped rtl, structure, crossings, equiv, power, ir and gatesim, and
 left 352 nets of the scan enable tree without parasitics in ``parasitics``.
 The tree's buffers are now named ``scan_en_buffer_*`` and their nets
-``scan_en_tree_*`` (``flow/common/scan.tcl``), and the engine is being
-placed and routed again with that change.
+``scan_en_tree_*`` (``flow/common/scan.tcl``).
+
+Second and third runs
+---------------------
+
+``engine-full-2``, on the engine placed and routed again with that change,
+read the netlist and passed structure, but equiv then proved the routed
+netlist different from the synthesized one at the six SRAM clock gates::
+
+    fail registers: 6 of 8082 registers' next states differ from the synthesised netlist: g_bank[0].u_bank.u_high.u_gate.u_icg, ...
+    fail macros: 6 of 386 macro inputs differ from the synthesised netlist: g_matrix[1].u_matrix.u_sram.u_macro/clk, ...
+
+The clock tree stage hangs each SRAM's clock gate on the register leaf
+nearest to it, and that leaf could lie below a unit's own clock gate, so
+the unit's enable would also have stopped its SRAM. This was a real fault
+of the layout, which no timing check sees. The stage now takes only leaves
+of the free clock (``flow/chcomp_engine/cts.tcl``), and the SRAMs land 23
+to 38 ps after the mean register latency of 251.8 ps. ``engine-full-2`` was
+stopped there.
+
+``engine-full-3``, on the engine routed once more, passed lock, size,
+structure, design, grid, LVS, equiv, crossings, electrical, parasitics,
+corners and slack. The rest of that run had not finished when this record
+was written.
+
+==================  ==============  ==============  ==============
+check               engine-full-1   engine-full-2   engine-full-3
+==================  ==============  ==============  ==============
+structure           error           pass            pass
+equiv               error           fail (6 ICG)    pass
+crossings           error           not reached     pass
+parasitics          fail (352)      pass            pass
+slack               pass            pass            pass
+DRC, LVS            pass            LVS pass        LVS pass
+==================  ==============  ==============  ==============
 
 The other misses are real and are the next work:
 
