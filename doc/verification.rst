@@ -359,10 +359,10 @@ copies of the RTL with one line changed. None of them is kept.
 Mutants
 -------
 
-Sign-off's mutant check (run ``lead-mutants-1``, 9.5 minutes) caught 27 of
+Sign-off's mutant check (run ``mutants-top-1``, 9.5 minutes) caught 27 of
 30 mutants over all modules and 20 of 20 in control logic, against bars of
 26 and 14. Each survivor was followed up, and with the edge layers run
-``lead-mutants-2`` caught 28 of 30 and 20 of 20:
+``mutants-top-2`` caught 28 of 30 and 20 of 20:
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +390,7 @@ Sign-off's mutant check (run ``lead-mutants-1``, 9.5 minutes) caught 27 of
 
 At the engine's level the check draws its mutants from the engine's
 modules alone and tests every copy through the same twelve runs. Run
-``lead-engine-mutants-1`` caught 28 of 30 and 16 of 20 in control logic
+``mutants-engine-1`` caught 28 of 30 and 16 of 20 in control logic
 (bars 26 and 14). An earlier run with the workload alone
 (``engine-full-1``) caught only 25 of 30, which is why the engine's
 configuration now lists all twelve runs. The survivors are open:

@@ -78,7 +78,7 @@ coverage           lines 83.5%, branches 86.0% (bar 90%); the uncovered
                    lines are listed in the run's ``coverage/uncovered.txt``
 mutants            25 of 30 with the workload run alone; with all twelve
                    runs in the engine's configuration, 28 of 30 (run
-                   ``lead-engine-mutants-1``, see the test plan)
+                   ``mutants-engine-1``, see the test plan)
 record             no row in ``runs/signoff.csv`` yet
 =================  ==========================================================
 
