@@ -20,6 +20,14 @@ check       miss, and what followed
 structure   24 unread inputs, ``apb_wdata[31:8]``: no register field lies
             above bit 7, so an ``[[allow]]`` entry with that reason now
             lists them
+ir          static drop 6.8% on VDD and 6.4% on VSS against the top's
+            2.0%, worst at the keep-out's south-west corner::
+
+                fail drop/VDD: 6.8026 % (at most 2), 47.6 mV at _34373_ (332.1, 171.45)
+
+            The supplies were fed over the M9 pin shapes, with no bump
+            sources given yet, and the mesh thins where the keep-out and
+            the corridor block it. Open in ``signoff/pending``
 crossings   254 crossings without an entry. The handshake levels, both
             reset synchronizers and the held configuration and status words
             now have entries. ``presetn`` also reaches the ``pclk`` flops
@@ -33,5 +41,5 @@ The power check notes that the engines count only with what their Liberty
 and ``power.macro_mw`` give, so the top's power and drop figures are
 estimates without the engines' own load. That is review case S3, and the
 top's drop run needs the engines' routed power before it means anything.
-The rest of the run (drc, routing, ir, mutants, rtl, levels, record) had
-not finished when this record was written.
+The rest of the run (drc, routing, mutants, rtl, levels, record) had not
+finished when this record was written.
