@@ -53,16 +53,17 @@ First round
        ``res_valid`` at its power-up value through a synchronous reset.
      - serious
      - ``clock_gate`` ORs the domain's synchronized reset into its enable.
-     - Sign-off gate simulation from random and all-ones starts; the
-       four-state reset simulation (open).
+     - Sign-off gate simulation from random and all-ones starts (24 of
+       24 runs passed at the top in ``top-full-1``); the four-state reset
+       check ``make reset-x`` in CI.
    * - R5
      - An engine of 101 x 125 um at 53% leaves 0.110 um² a cell, but 5,800
        scan flops and 23,000 other cells need about 4,200 um² (61%).
      - serious
      - The engine is sized as (cells + taps + macros) / 0.53 from the first
        synthesis with scan flops.
-     - ``scripts/check_floorplan`` in CI: utilization at placement within
-       1.5 points of 53%.
+     - ``scripts/check_floorplan.py`` in CI: utilization at placement
+       within 1.5 points of 53% (53.75% in CI).
    * - R6
      - The top outline did not add up: four engines and five gaps are 454 um
        wide, and at 297 um high the middle channel is 27 um, narrower than
@@ -70,7 +71,7 @@ First round
      - moderate
      - Outline derived from the engine, 4w + 3g + 2e by 2h + c + 2e at 3:2,
        with g = 10, e = 5 and c at least 38 um.
-     - ``scripts/check_floorplan`` in CI: aspect, channels, keep-out.
+     - ``scripts/check_floorplan.py`` in CI: aspect, channels, keep-out.
    * - R7
      - The top's share of the drop limit was too small for the engines'
        power density: scaling the measured 1.3% at 1.6 W/mm² to 2 to 2.5
@@ -168,13 +169,16 @@ Second round
        routed sign-off run, which is sign-off's default for a hardened
        block, and the run fails if that load is missing. The M8 and M9
        straps are sized for 2.5 W/mm² with margin.
-     - Top sign-off ``ir`` (open: not routed yet).
+     - Top sign-off ``ir`` (open: run ``top-full-1`` counted the engines
+       with their Liberty power only and read 6.8% fed at the M9 pins).
    * - S4
      - The sensor and monitor in the keep-out had no wiring route to the
        block's edge: M1 to M4 are blocked over it, M8 and M9 carry power,
        and nothing kept M5 to M7 free of the top's own wires.
      - moderate
      - A corridor on M5 and M6 is reserved from the keep-out to the south
-       edge, through the channel beside it, blocked to the top's router and
-       left open in the top's LEF (specification, Floorplan).
-     - ``scripts/check_floorplan`` (open: corridor not drawn yet).
+       edge, through the nearest plain channel, blocked to the top's router
+       and left open in the top's LEF (specification, Floorplan).
+     - ``scripts/check_floorplan.py``: the corridor is present on M5 and
+       M6, 4 um wide, from the keep-out to the south edge (run
+       ``pd-top-9``); the top's LEF leaves it open.
