@@ -53,20 +53,31 @@ of the free clock (``flow/chcomp_engine/cts.tcl``), and the SRAMs land 23
 to 38 ps after the mean register latency of 251.8 ps. ``engine-full-2`` was
 stopped there.
 
-``engine-full-3``, on the engine routed once more, passed lock, size,
-structure, design, grid, LVS, equiv, crossings, electrical, parasitics,
-corners and slack. The rest of that run had not finished when this record
-was written.
+``engine-full-3``, on the engine routed once more, took 43 minutes and
+passed 27 checks, among them equiv, rtl, crossings, gatesim (24 of 24),
+slack, DRC, LVS, power and ir. It failed only coverage and record, which
+stand in ``signoff/pending``::
+
+    setup_slack_ns=0.018508 hold_slack_ns=0.013329 power_mw=38.036
+    ir_drop_pct=0.133 clock_skew_ns=0.0159 clock_slew_ps=36.4
+    mutants 28 of 30 (93.3%), control 16 of 20 (80%)
+    SIGNOFF FAIL chcomp_engine (not signed off): 27 passed; failed: coverage, record
+
+The drop of 0.13% is within the engine's 0.5% share; the SRAMs count with
+the 4 and 2.5 mW of the limits.
 
 ==================  ==============  ==============  ==============
 check               engine-full-1   engine-full-2   engine-full-3
 ==================  ==============  ==============  ==============
 structure           error           pass            pass
-equiv               error           fail (6 ICG)    pass
+equiv, rtl          error           fail (6 ICG)    pass
 crossings           error           not reached     pass
+gatesim             error           not reached     pass
 parasitics          fail (352)      pass            pass
-slack               pass            pass            pass
-DRC, LVS            pass            LVS pass        LVS pass
+slack (setup)       +22.8 ps        pass            +18.5 ps
+DRC, LVS            pass            LVS pass        pass
+power, ir           error           not reached     38.0 mW, 0.13%
+coverage (lines)    83.5%           not reached     84.3%
 ==================  ==============  ==============  ==============
 
 The other misses are real and are the next work:
