@@ -191,11 +191,11 @@ record says otherwise, in ns. Area is the core area in um².
    * - engine-full-3, ``engine_signoff.rst``
      - chcomp_engine
      - whole sign-off
+     - 0 (+0.0185)
      - 0
-     - 0
-     - see record
+     - +0.0133
      - none
-     - n/a
+     - 0
      - 20,021
    * - top-full-1, ``top_signoff.rst``
      - chcomp
