@@ -14,7 +14,14 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  // scan controls the reset directly from the port
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan controls the reset directly from the port. Both terms are kept as
+  // nets of their own, so that test_mode = 0 holds the port's term at 0 in
+  // timing and crossing analysis. As a plain mux, synthesis adds a consensus
+  // term through which the raw port still reaches every reset.
+  (* keep *) logic port_term;
+  (* keep *) logic sync_term;
+  assign port_term = test_mode & rst_n_in;
+  assign sync_term = ~test_mode & stage2;
+  assign rst_n_out = port_term | sync_term;
 
 endmodule
