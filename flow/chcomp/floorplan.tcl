@@ -137,27 +137,36 @@ foreach layer $corridor_layers {
 puts [format "floorplan: sensor corridor %.1f um wide on %s, down the channel at x %.2f um" \
   $corridor_width [join $corridor_layers ", "] [expr {[lindex $best 1] / double($dbu)}]]
 
-# Row cutting only clears macros, so the rows under the keep-out are split here.
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if {[$row_box yMax] <= $keep_y1 || [$row_box yMin] >= $keep_y2 || [$row_box xMax] <= $keep_x1 || [$row_box xMin] >= $keep_x2} {
-    continue
+# Row cutting only clears macros, so rows under the keep-out are split here.
+# Rows under the corridor's leg go too: the leg blocks the M2 to M7 via
+# stacks, so rails there would be fed only from the leg's far end.
+proc cut_rows {block x1 y1 x2 y2} {
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y1 || [$row_box yMin] >= $y2 || [$row_box xMax] <= $x1 || [$row_box xMin] >= $x2} {
+      continue
+    }
+    set row_site [$row getSite]
+    set site_width [$row_site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set origin_y [$row_box yMin]
+    set left [expr {max(0, $x1 - [$row_box xMin]) / $site_width}]
+    set right_x [expr {[$row_box xMin] + int(ceil(double($x2 - [$row_box xMin]) / $site_width)) * $site_width}]
+    set right [expr {([$row_box xMax] - $right_x) / $site_width}]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $row_site [$row_box xMin] $origin_y $orient HORIZONTAL $left $site_width
+    }
+    if {$right > 0} {
+      odb::dbRow_create $block ${name}_east $row_site $right_x $origin_y $orient HORIZONTAL $right $site_width
+    }
   }
-  set row_site [$row getSite]
-  set site_width [$row_site getWidth]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set origin_y [$row_box yMin]
-  set left [expr {($keep_x1 - [$row_box xMin]) / $site_width}]
-  set right_x [expr {[$row_box xMin] + int(ceil(double($keep_x2 - [$row_box xMin]) / $site_width)) * $site_width}]
-  set right [expr {([$row_box xMax] - $right_x) / $site_width}]
-  odb::dbRow_destroy $row
-  if {$left > 0} {
-    odb::dbRow_create $block ${name}_west $row_site [$row_box xMin] $origin_y $orient HORIZONTAL $left $site_width
-  }
-  if {$right > 0} {
-    odb::dbRow_create $block ${name}_east $row_site $right_x $origin_y $orient HORIZONTAL $right $site_width
-  }
+}
+
+cut_rows $block $keep_x1 $keep_y1 $keep_x2 $keep_y2
+if {[llength $corridor_boxes] > 1} {
+  cut_rows $block {*}[lindex $corridor_boxes 1]
 }
 
 # Ingest dispatch stays at the west end of the middle channel, next to its

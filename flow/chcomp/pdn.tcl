@@ -1,4 +1,4 @@
-# Top power grid: M1/M2 rails, M7 straps landing on the engines' M6 straps, M8 and M9 mesh
+# Top power grid: M1/M2 rails, M7 straps landing on the engines' M6 straps, M8 and M9 bundles
 
 set start [clock milliseconds]
 source [file join [file dirname [info script]] settings.tcl]
@@ -22,8 +22,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+for {set strap 0} {$strap < $m8_bundle} {incr strap} {
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+    -offset [expr {$m8_offset + $strap * $bundle_step}]
+}
+for {set strap 0} {$strap < $m9_bundle} {incr strap} {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+    -offset [expr {$m9_offset + $strap * $bundle_step}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}

@@ -32,6 +32,9 @@ set west_pins {ingest_* clk rst_n scan_en test_mode scan_in*}
 set east_pins {report_* apb_* pclk presetn scan_out*}
 
 # power grid
+# M8 and M9 straps come in bundles under the bumps. The deck allows 2 um of
+# width at most, so a wide strap is several 1.6 um ones. The grid generator
+# drops a strap that comes within about 2 um of another, so they stand 2.4 um apart.
 set rail_width 0.018
 set m7_width 0.544
 set m7_spacing 0.48
@@ -41,11 +44,19 @@ set m8_width 1.6
 set m8_spacing 10.9
 set m8_pitch 25.0
 set m8_offset 3.0
+set m8_bundle 3
 set m9_width 1.6
 set m9_spacing 23.4
 set m9_pitch 50.0
 set m9_offset 5.0
+set m9_bundle 4
+set bundle_step 4.0
 set supply_pin_layer M9
+
+# bumps, each rail on a 50 um pitch, the two rails 25 um apart
+set bump_pad 16.0
+set bump_pitch 50.0
+set bump_offset_y 25.0
 
 # scan
 set scan_chains 34
