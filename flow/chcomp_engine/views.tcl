@@ -11,13 +11,6 @@ set corner $::env(CORNER)
 set out $::env(VIEWS_DIR)
 file mkdir $out
 
-# sign-off also times a typical corner
-set tt_libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend tt_libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
-  }
-}
 foreach lib [dict get [dict create slow $ss_libs typical $tt_libs fast $ff_libs] $corner] {
   read_liberty $lib
 }

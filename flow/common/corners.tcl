@@ -8,6 +8,15 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 
+
+# TT views, which sign-off also times
+set tt_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend tt_libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
+  }
+}
+
 # Both corners in one session, for repair. Views are written one corner a session.
 # The SRAMs have one typical view, and a library name is read only once, so
 # each corner gets a renamed copy of it in dir.
