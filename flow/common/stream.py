@@ -80,5 +80,8 @@ if missing:
     print(f"stream: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
     sys.exit(1)
 
-layout.write(gds_out)
+# No time stamps, so the same layout gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_out, options)
 print(f"stream: {gds_out} written, top cell {top.name}, {len(empty_cells)} empty macros ({' '.join(sorted(empty_cells))})")
