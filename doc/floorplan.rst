@@ -241,7 +241,9 @@ down the channel   276.208 to 280.208          0 to 174.490
 The channel is 10.368 um wide, so the corridor keeps 3.18 um to the engine
 on each side. The power grid generator respects the blockages and puts no
 via stack from the rails to M7 inside the corridor, so the M7 straps cross
-it without touching M5 or M6. The top's abstract must leave the corridor
+it without touching M5 or M6. The rows under the sideways leg are removed
+as well, because rails there would be fed only from the leg's west end
+(6.8% of drop in run ``top-full-1``). The top's abstract must leave the corridor
 open on M5 and M6 as well, which rules out bloated obstructions on those
 layers when it is written.
 
@@ -268,21 +270,42 @@ Power grid
 ~~~~~~~~~~
 
 The top has M1 and M2 rails in its rows, M7 straps over the whole die, and
-an M8 and M9 mesh. The rails join M7 by stacked vias, and M7 lands on the
-engines' M6 straps. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um,
-because the default arrays put the V6 cuts closer than the deck allows.
-The M8 to M9 vias use 0.114 um for the same reason. The M9 straps of the
-two rails are 25 um apart, under the bump model of 50 um per rail, and
-are the top's supply pins.
+M8 and M9 straps in bundles. The rails join M7 by stacked vias, and M7
+lands on the engines' M6 straps. The M6 to M7 vias use a cut pitch of 0.34
+x 0.08 um, because the default arrays put the V6 cuts closer than the deck
+allows. The M8 to M9 vias use 0.114 um for the same reason.
 
-======  ===========  ==========  =========================
-layer   width (um)   pitch (um)  use
-======  ===========  ==========  =========================
-M1, M2  0.018        row         rails
-M7      0.544        10.8        straps, land on engine M6
-M8      1.6          25          mesh
-M9      1.6          50          mesh, pins, VSS 25 um off
-======  ===========  ==========  =========================
+Power enters on M9 from the chip's bumps: 16 um pads, 50 um apart on each
+rail, with the two rails 25 um apart in both directions. M9 is 0.4 ohm a
+square in the sign-off extraction and the deck allows no M8 or M9 wire
+wider than 2 um, so each rail's M9 strap under a bump row is a bundle of
+four 1.6 um straps, 4 um apart, that fits under the pad. M8 carries the
+current across in bundles of three. The grid generator drops a strap that
+comes within about 2 um of another, which sets the 4 um step.
+
+======  ===========  =========  ==========  ===========================
+layer   width (um)   straps     pitch (um)  use
+======  ===========  =========  ==========  ===========================
+M1, M2  0.018        1          row         rails
+M7      0.544        1          10.8        straps, land on engine M6
+M8      1.6          3, 4 apart 25          bundles
+M9      1.6          4, 4 apart 50          bundles, pins, VSS 25 um off
+======  ===========  =========  ==========  ===========================
+
+The bump feed points for the drop run are written from the routed grid by
+``signoff/bumps.py`` into ``signoff/chcomp.bumps.toml``: three points on
+every M9 strap under each pad that lies wholly on the die, 77 bumps a rail.
+``make check-bumps`` fails when the committed list no longer matches the
+grid that the flow builds.
+
+The sizing follows from the engines. Each engine draws about 38 mW (run
+``engine-full-3``) on 0.020 mm2, about 1.9 W/mm2, and a bump serves 2,500
+um2 of a rail. A bundle then carries about 3 mA each way from a bump, and
+with 6.4 um of M9 a rail the strap's share of the drop stays near 2 mV.
+Run ``top-ir-1`` (engines loaded with 38.04 mW each, 313.85 mW in all)
+read 1.19% on VDD and 0.84% on VSS against the top's 2.0%. The worst point
+is a clock buffer on the keep-out's east edge, where the first M7 strap
+east of the keep-out is 7 um away along the rails.
 
 Scan
 ~~~~

@@ -206,3 +206,12 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - n/a
      - 206,419
+   * - top-ir-1, ``top_power.rst``
+     - chcomp
+     - route (flow figures); crossings, grid, power, ir
+     - 0 (+0.0182)
+     - 0
+     - +0.0119
+     - none
+     - 0 (router)
+     - 206,419
