@@ -34,3 +34,21 @@ reset-x-netlist: reset-x-netlist-self-test
 reset-x-netlist-self-test: scan-shift
 	python3 scripts/reset_x.py --self-test --netlists $(CHECKS)/scan_shift --simulate '$(NETLIST_SIMULATE)' \
 	  --out $(CHECKS)/reset_x_netlist_self_test
+
+# Flat timing of the routed top with every engine copy, timed by laypnr (scripts/flat_timing.py, scripts/flat_timing.tcl)
+# The run folders default to those that a plain signoff run of each level writes.
+TIMER := laypnr
+FLAT_TIMING_THREADS ?= 4
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/chcomp
+ENGINE_SIGNOFF_RUN ?= $(BUILD)/signoff/chcomp_engine
+# laypnr warns with LPN-0068 in every session, since the design is linked from Liberty without LEF.
+FLAT_TIMING := python3 scripts/flat_timing.py --timer '$(TIMER) -exit {script}' --expected-warning LPN-0068 \
+  --platform $(KIT_PLATFORM_DIR) --top-run $(TOP_SIGNOFF_RUN) --engine-run $(ENGINE_SIGNOFF_RUN) \
+  --threads $(FLAT_TIMING_THREADS)
+
+.PHONY: flat-timing flat-timing-self-test
+flat-timing: flat-timing-self-test
+	$(FLAT_TIMING) --out $(CHECKS)/flat_timing
+
+flat-timing-self-test:
+	$(FLAT_TIMING) --self-test --out $(CHECKS)/flat_timing_self_test
