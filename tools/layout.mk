@@ -73,7 +73,7 @@ ROUTE_THREADS ?= 6
 
 # $(call layout_step,LEVEL,STAGE,FROM,INPUTS,ENVIRONMENT,OUTPUTS)
 define layout_step
-$(eval $(call content_stamp,$(BUILD)/$(1)/$(2)/inputs.sha,$(3) $(4) $(LAYOUT_COMMON) flow/common/corners.tcl flow/$(1)/settings.tcl flow/$(1)/closing_settings.tcl flow/$(1)/$(2).tcl,$(5) $(LAYOUT_VERSION)))
+$(eval $(call content_stamp,$(BUILD)/$(1)/$(2)/inputs.sha,$(3) $(4) $(LAYOUT_COMMON) flow/common/corners.tcl $(wildcard flow/common/$(2).tcl) flow/$(1)/settings.tcl flow/$(1)/closing_settings.tcl flow/$(1)/$(2).tcl,$(5) $(LAYOUT_VERSION)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb $(6) &: $(BUILD)/$(1)/$(2)/inputs.sha
 	@mkdir -p $(BUILD)/$(1)/$(2)
@@ -116,15 +116,15 @@ $(ENGINE_VIEW_SDC): $(ENGINE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(ENGINE_VIEWS)/chcomp_engine_routed.slow.lib $(ENGINE_VIEWS)/chcomp_engine_routed.lef &: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/abstract.tcl
+$(ENGINE_VIEWS)/chcomp_engine_routed.slow.lib $(ENGINE_VIEWS)/chcomp_engine_routed.lef &: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/corners.tcl flow/common/abstract.tcl
 	$(call layout_env,chcomp_engine) CORNER=slow VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
 	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_slow.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_slow.log; exit 1; }
 
-$(ENGINE_VIEWS)/chcomp_engine_routed.fast.lib: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl
+$(ENGINE_VIEWS)/chcomp_engine_routed.fast.lib: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/corners.tcl
 	$(call layout_env,chcomp_engine) CORNER=fast VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
 	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_fast.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_fast.log; exit 1; }
 
-$(ENGINE_VIEWS)/chcomp_engine_routed.typical.lib: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl
+$(ENGINE_VIEWS)/chcomp_engine_routed.typical.lib: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/corners.tcl
 	$(call layout_env,chcomp_engine) CORNER=typical VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
 	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_typical.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_typical.log; exit 1; }
 
@@ -193,3 +193,33 @@ doc/images/chcomp_routed.png: $(TOP_STAGES)/route/chcomp.odb flow/common/routed_
 	python3 scripts/shrink_png.py $(BUILD)/pictures/chcomp_routed.png $@ 4
 
 layout-pictures: doc/images/chcomp_routed.png
+
+# hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF, SDC
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+TOP_VIEW_SDC := $(TOP_VIEWS)/chcomp.view.sdc
+
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/chcomp_engine/chcomp_engine.spef: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/common/handoff.tcl
+	@mkdir -p $(@D)
+	$(call layout_env,chcomp_engine) LEVEL=chcomp_engine CORNER=slow HANDOFF_DIR=$(@D) VIEW_SDC=$(ENGINE_VIEW_SDC) \
+	  $(LAYOUT) -exit flow/common/handoff.tcl > $(@D)/handoff.log 2>&1 || { tail -20 $(@D)/handoff.log; exit 1; }
+
+$(HANDOFF)/chcomp/chcomp.%.lib: $(TOP_STAGES)/route/chcomp.odb $(TOP_VIEW_SDC) flow/common/handoff.tcl $(ENGINE_VIEWS)/chcomp_engine_routed.%.lib
+	@mkdir -p $(@D)
+	$(call layout_env,chcomp) LEVEL=chcomp CORNER=$* HANDOFF_DIR=$(@D) VIEW_SDC=$(TOP_VIEW_SDC) TIMING_MODEL=1 \
+	  BLOCK_LIB=$(ENGINE_VIEWS)/chcomp_engine_routed.$*.lib \
+	  $(LAYOUT) -exit flow/common/handoff.tcl > $(@D)/handoff_$*.log 2>&1 || { tail -20 $(@D)/handoff_$*.log; exit 1; }
+
+.PHONY: views
+views: views-engine gds-engine views-top gds-top $(HANDOFF)/chcomp_engine/chcomp_engine.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/chcomp/chcomp.$(corner).lib)
+	cp $(ENGINE_STAGES)/gds/chcomp_engine.gds $(HANDOFF)/chcomp_engine/
+	cp $(ENGINE_VIEWS)/chcomp_engine_routed.lef $(HANDOFF)/chcomp_engine/chcomp_engine.lef
+	for corner in $(HANDOFF_CORNERS); do cp $(ENGINE_VIEWS)/chcomp_engine_routed.$$corner.lib $(HANDOFF)/chcomp_engine/chcomp_engine.$$corner.lib; done
+	cp constraints/chcomp_engine.func.sdc constraints/chcomp_engine.shift.sdc $(HANDOFF)/chcomp_engine/
+	cp $(TOP_STAGES)/gds/chcomp.gds $(TOP_VIEWS)/chcomp.lef constraints/chcomp.func.sdc constraints/chcomp.shift.sdc $(HANDOFF)/chcomp/
+	ls -l $(HANDOFF)/chcomp_engine $(HANDOFF)/chcomp
