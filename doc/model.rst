@@ -166,9 +166,9 @@ file                 line content
 case        beats  shifts     content
 ==========  =====  =========  ================================================
 workload    2,048  5          32 random channels, well-formed
-directed    512    5, 3       the path, tie, zero, sat, twopath, repeat
-                              and two edge layers in this order,
-                              well-formed
+directed    576    5, 3       the path, tie, zero, sat, twopath, repeat,
+                              two edge layers and the rounding layer in
+                              this order, well-formed
 framing     332    5          8 framed layers, see below
 scale       1,024  5, 3       16 random channels at a wider range of levels
                               (3 report saturation in scale.s3.out.hex)
@@ -183,7 +183,11 @@ layers are zero-filled. ``directed.s3.out.hex`` is there because the twopath
 layer only saturates the pursuit at shift 3. At shift 5 the sat layer still
 sets the flag, through the transform. The two edge layers are full-scale tones at delays 2 and 0 whose real part
 at shift 5 is exactly -32767 and -32768, the edge of the range, with the
-flag clear; at shift 3 both saturate.
+flag clear; at shift 3 both saturate. The rounding layer is beam 0 alone
+with subbands 1 and 7 set, so that the constant multiply of stage 2 in
+transform lane 1 gets a product whose low 14 bits are 8191, one below a
+rounding half, and the result of that rounding shows in the report at
+shift 5.
 
 Running the model
 -----------------

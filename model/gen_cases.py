@@ -140,6 +140,25 @@ def two_path_layer(amplitude):
     return to_samples(values)
 
 
+def rounding_layer():
+    # Beam 0 alone, with subbands 1 and 7 set. After the pre-rotation by
+    # r = 2, subband 1 reaches the constant multiply of stage 2 in transform
+    # lane 1 unchanged, where 11585 x (im - re) leaves 8191 in the low 14 bits,
+    # one below a rounding half. Subband 7 was picked with the model so that
+    # the result of that rounding shows in the report at shift 5.
+    rows = zero_layer()
+    rows[0] = [(0, 0)] * model.SUBBANDS
+    rows[0][1] = (620, -30)
+    rows[0][7] = (-44, -154)
+    return rows
+
+
+def stage2_low_bits(layer):
+    # W(4, 32) is (C, -C), so the imaginary part of the product is C x (im - re)
+    rotated = model.cmul14(layer[0][1], model.TWIDDLE_128[2])
+    return (model.TWIDDLE_32[4][0] * (rotated[1] - rotated[0])) % model.ONE
+
+
 def random_layers(seed, count, low, high):
     rng = random.Random(seed)
     return [channel_layer(rng, rng.uniform(low, high)) for _ in range(count)]
@@ -258,7 +277,10 @@ def generate(directory):
         expect(not run["saturated"] and all(run["X"][delay][b][0] == value for b in range(model.BEAMS)),
                "edge layer at delay %d does not reach %d without saturating" % (delay, value))
 
-    directed = [path, tie, zero, full, two_path, repeat] + edges
+    rounding = rounding_layer()
+    expect(stage2_low_bits(rounding) == model.HALF - 1, "rounding layer misses the rounding half in stage 2")
+
+    directed = [path, tie, zero, full, two_path, repeat] + edges + [rounding]
     outputs = write_top_case(directory, "directed", well_formed(directed), [5, 3])
     side = [[word >> 63 for word in words] for _, _, words in outputs[5]]
     expect(side[3][6] == 1 and side[4][6] == 0 and outputs[3][4][2][6] >> 63 == 1, "directed saturation flags")

@@ -14,6 +14,7 @@ module chcomp_tb;
   localparam int SOURCE_IDLE_MAX = 8;
   localparam int LAYER_LIMIT = 4250;
   localparam int LOOP_LIMIT = 9;
+  localparam int PASS_SPAN = 511;
   localparam logic [6:0] STRONGEST_CODE = 7'b111_0000;
   localparam int VECTOR_SHIFTS [2] = '{5, 3};
 
@@ -65,6 +66,7 @@ module chcomp_tb;
   logic apb_ready;
   logic apb_slverr;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic test_mode = 1'b0;
 
   chcomp dut (
     .clk(clk),
@@ -88,7 +90,7 @@ module chcomp_tb;
     .apb_ready(apb_ready),
     .apb_slverr(apb_slverr),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in('0),
     .scan_out(scan_out)
   );
@@ -359,12 +361,20 @@ module chcomp_tb;
 
   // The coming edge must find the domain in reset. The two-stage synchronizer
   // lets the first three edges after the pin falls go by, and holds the reset
-  // for the first two edges after the pin rises.
+  // for the first two edges after the pin rises. With test_mode high the pins
+  // reach the flops directly, so the coming edge is in reset exactly when the
+  // pin is low.
   function automatic bit core_held();
+    if (test_mode) begin
+      return !rst_n;
+    end
     return (!rst_n && core_low_edges + 1 >= 4) || (rst_n && core_reset_seen && core_high_edges + 1 <= 2);
   endfunction
 
   function automatic bit apb_held();
+    if (test_mode) begin
+      return !presetn;
+    end
     return (!presetn && apb_low_edges + 1 >= 4) || (presetn && apb_reset_seen && apb_high_edges + 1 <= 2);
   endfunction
 
@@ -957,6 +967,14 @@ module chcomp_tb;
     if (value == 0 || value > LAYER_LIMIT) begin
       fail($sformatf("LAYER_MAX reads %0d, a layer must take at most %0d cycles", value, LAYER_LIMIT));
     end
+
+    // A pass reads 256 words, one every second cycle, so it spans 511 cycles
+    // from its first read to its last. Seven gaps of at most LOOP_MAX join
+    // the eight passes, and both ends count.
+    if (layer_max > 8 * PASS_SPAN + 7 * (loop_max - 1)) begin
+      fail($sformatf("LAYER_MAX %0d is more than eight passes and seven gaps of LOOP_MAX %0d allow (%0d)", layer_max,
+                     loop_max, 8 * PASS_SPAN + 7 * (loop_max - 1)));
+    end
   endtask
 
   task automatic finish_run();
@@ -1045,7 +1063,8 @@ module chcomp_tb;
     $display("FIGURE layer_cycles %0d", period_max);
     $display("FIGURE report_interval_cycles %0.2f", real'(period_sum) / samples / 8.0);
     $display("FIGURE loop_cycles %0d", loop_max);
-    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE latency_cycles %0.1f", real'(latency_sum) / samples);
+    $display("FIGURE latency_max_cycles %0d", latency_max);
     finish_run();
   endtask
 
@@ -1058,13 +1077,13 @@ module chcomp_tb;
 
     first = case_first["directed"];
     count = case_count["directed"];
-    if (count != 8) begin
-      fail("the directed case must hold its eight layers");
+    if (count != 9) begin
+      fail("the directed case must hold its nine layers");
     end
 
     // What the specification says of each directed layer, held on the
     // vectors in their stated order: path, tie, zero, sat, twopath, repeat,
-    // and the two edge layers.
+    // the two edge layers and the rounding layer, which has no rule of its own.
     for (int tap = 1; tap < TAPS; tap++) begin
       word = layer_words[first][5][tap];
       for (int beam = 0; beam < BEAMS; beam++) begin
@@ -1321,7 +1340,33 @@ module chcomp_tb;
     expect_register(REG_CTRL, 32'd1, "CTRL after a core reset");
     expect_register(REG_SCALE, 32'd3, "SCALE after a core reset");
     expect_register(REG_STATUS, 32'd1, "STATUS when idle");
+
+    // Once more with test_mode raised during the reset, so that the pin
+    // releases the core at once and no synchronizer stands in the way.
+    if (!odd) begin
+      core_reset_bypassed();
+      send(first, count);
+      wait_drained();
+      if (started_since_reset != count) begin
+        fail($sformatf("%0d layers started after the reset in test mode, %0d sent", started_since_reset, count));
+      end
+      check_counters("after the reset in test mode");
+      expect_register(REG_SCALE, 32'd3, "SCALE after the reset in test mode");
+    end
     finish_run();
+  endtask
+
+  task automatic core_reset_bypassed();
+    @(posedge clk);
+    #(clk_period / 8.0);
+    rst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    #(clk_period / 8.0);
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    #(clk_period / 8.0);
+    rst_n = 1'b1;
+    $display("core reset released in test mode at cycle %0d", cycle);
   endtask
 
   // APB reset alone in mid-traffic, after an even or odd number of writes.
