@@ -67,10 +67,52 @@ check-withdrawn: $(SYNTH_NETLISTS)
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth) $(BUILD)/chcomp_engine/synth_lanes*
 
+# bump feed points
+# The committed list must match the power grid that the flow builds.
+.PHONY: check-bumps
+check-bumps: $(BUILD)/chcomp/pdn/chcomp.odb
+	python3 signoff/bumps.py --def $(BUILD)/chcomp/pdn/chcomp.def --out $(BUILD)/chcomp/pdn/chcomp.bumps.toml
+	diff -u signoff/chcomp.bumps.toml $(BUILD)/chcomp/pdn/chcomp.bumps.toml
+
+# sign-off of both levels from a clean checkout, then the project's own checks
+# The engine runs first, since the top's levels check reads its run. Every
+# step runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_SCRIPTS ?= check-withdrawn check-floorplan check-bumps checks flat-timing keepout-power
+.PHONY: signoff signoff-sram-drop
+signoff:
+	$(MAKE) synth views
+	status=0; \
+	signoff run signoff/chcomp_engine.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/chcomp.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) signoff-sram-drop || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	for level in $(LEVELS); do tclsh scripts/cell_share.tcl $(BUILD)/signoff/$$level/layout/final.v || status=1; done; \
+	exit $$status
+
+# first top drop run, with the SRAMs' estimated power alone in each engine
+signoff-sram-drop:
+	signoff run signoff/chcomp_sram_drop.toml -j $(SIGNOFF_JOBS) --only power,ir --out $(BUILD)/signoff/chcomp-sram-drop
+
+# sensor keep-out against the smoothed power of the routed top and engines
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/chcomp
+ENGINE_SIGNOFF_RUN ?= $(BUILD)/signoff/chcomp_engine
+KEEPOUT_POWER := python3 scripts/keepout_power.py --top-def $(TOP_SIGNOFF_RUN)/layout/final.def \
+  --engine-def $(ENGINE_SIGNOFF_RUN)/layout/final.def --top-power $(TOP_SIGNOFF_RUN)/power/instances.tsv \
+  --engine-power $(ENGINE_SIGNOFF_RUN)/power/instances.tsv --lef $(KIT_PLATFORM_DIR)/lef \
+  --macro-power signoff/chcomp_engine.limits.toml
+
+.PHONY: keepout-power keepout-power-self-test
+keepout-power: keepout-power-self-test
+	$(KEEPOUT_POWER) --out $(BUILD)/vscripts/keepout_power
+
+keepout-power-self-test:
+	$(KEEPOUT_POWER) --self-test --out $(BUILD)/vscripts/keepout_power_self_test
+
 # continuous integration
 # The engine is placed in a make of its own first, so that the top is synthesized against its view.
-CI_CHECKS ?= lock,design,bench,mutants
-CI_ENGINE_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_ENGINE_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	@mkdir -p $(BUILD)
 	python3 model/chcomp_model.py --self-test
