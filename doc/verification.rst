@@ -98,7 +98,16 @@ The reset window follows from the two-stage synchronizer: the first three
 edges after the pin falls may still see the domain running, and the first
 two after it rises still see it in reset. While a falling ``rst_n`` is in
 the synchronizer the source offers nothing, so the cut between lost and
-kept layers is clean.
+kept layers is clean. With ``test_mode`` high the synchronizers are
+bypassed, and the window is exactly the time that the pin is low.
+
+Wherever the bench reads ``LOOP_MAX`` and ``LAYER_MAX`` it also holds them
+to each other. A pass reads 256 words, one every second cycle, so it spans
+511 cycles from its first read to its last, and seven gaps join the eight
+passes. ``LAYER_MAX`` can therefore be at most
+8 x 511 + 7 x (``LOOP_MAX`` - 1), which is 4,137 for a gap of 8. A gap
+counter that starts in the wrong cycle reads a gap that is too short and
+breaks this bound.
 
 Runs
 ----
@@ -118,10 +127,11 @@ cases of the reference model.
      - The 32 workload layers back to back, ``report_ready`` high.
      - ``LAYERS_IN``, ``LAYERS_OUT``, ``MALFORMED``, ``SATURATED``;
        ``LOOP_MAX`` 1 to 9; ``LAYER_MAX`` and each engine's steady-state
-       period at most 4,250 cycles; prints the figures.
+       period at most 4,250 cycles; ``LAYER_MAX`` against ``LOOP_MAX``;
+       prints the figures.
      - R10, cycle budget
    * - ``directed``
-     - The eight directed layers at shift 5, then all eight again at
+     - The nine directed layers at shift 5, then all nine again at
        shift 3.
      - On the vectors: the path's first tap is delay 37 and taps 2 to 8
        have amplitude 0 on every beam; the tie's first tap is delay 1; the
@@ -129,8 +139,9 @@ cases of the reference model.
        layer (shift 3) set the saturation flag; the repeat layer picks a
        delay twice; the two edge layers, whose transform reaches exactly
        -32767 at delay 2 and -32768 at delay 0, set the flag at shift 3
-       only. Counters.
-     - R1, R11, S1, S2, all-zero layer
+       only. The rounding layer has no rule of its own (see Mutants).
+       Counters.
+     - R1, R11, S1, S2, all-zero layer, rounding layer
    * - ``framing``
      - The framing stream twice, the second time with the source idling
        after 30% of the beats.
@@ -162,11 +173,15 @@ cases of the reference model.
        3 writes; 32 scale layers. After two reports ``rst_n`` is low for 20
        to 50 cycles, in the middle of a layer's beats (even) or of a report
        (odd). The first beat of the interrupted layer is offered through
-       the reset and in the first cycle after it.
+       the reset and in the first cycle after it. The even run then holds
+       ``rst_n`` low once more, raises ``test_mode`` during that reset and
+       sends the 16 scale layers again with the synchronizers bypassed.
      - Layers started before the reset may be lost, nothing else; later
        layers report at shift 3 with no new write; ``CTRL`` and ``SCALE``
        keep their values; counters count from the reset; ``STATUS`` is 1.
-     - R3
+       In test mode, all 16 layers start and report at shift 3, and the
+       counters count from that reset.
+     - R3, reset bypass in test mode
    * - ``apb_reset_even``, ``apb_reset_odd``
      - As above, with ``presetn`` low for 6 to 16 ``pclk`` cycles in the
        middle of a layer's beats. The first access starts in the first
@@ -187,16 +202,18 @@ cases of the reference model.
        0x011 and for writes to ``ID``, ``STATUS``, ``LAYERS_IN``, 0x005,
        0x009 and 0x030, with no register changed; read-back of ``MASK`` and
        ``SCALE``; no layer starts with ``enable`` at 0; counters,
-       ``LOOP_MAX`` and ``LAYER_MAX``; a read that begins together with a core
-       reset ends with 0; counters count again from 0 after the reset.
+       ``LOOP_MAX``, ``LAYER_MAX`` and the two against each other; a read
+       that begins together with a core reset ends with 0; counters count
+       again from 0 after the reset.
      - Interface, Registers and Where requests meet
    * - ``engines``
      - One workload layer through each engine alone (``MASK`` 0x01, 0x02,
        and so on), with a core reset before each so that the maxima start
        from 0.
      - Counters after each; ``LOOP_MAX`` 1 to 9 and ``LAYER_MAX`` at most
-       4,250 for every engine, and the same values from all eight, since
-       the engines are identical and each starts idle.
+       4,250 for every engine, ``LAYER_MAX`` against ``LOOP_MAX``, and the
+       same values from all eight, since the engines are identical and each
+       starts idle.
      - Cycle budget, every engine's figures
 
 Bounds that the bench sets
@@ -230,12 +247,16 @@ cycles. ``layer_cycles`` is the largest time between reports k and k + 8,
 which come from one engine, over reports 8 to 23, so the first and last
 eight (fill and drain) are left out. ``report_interval_cycles`` is the mean
 of the same times divided by 8. ``loop_cycles`` is ``LOOP_MAX`` read after
-the workload. ``latency_cycles`` is the largest time from a layer's last
-beat to its first report word over the same reports. The values below come
-from sign-off's bench check (``signoff run signoff/chcomp.toml -j 2 --only
-design,bench``, out ``build/signoff/bench-final``), whose figures line read
+the workload. ``latency_cycles`` is the mean time from a layer's last beat
+to its first report word over the same reports, and ``latency_max_cycles``
+the largest. A layer waits for its engine to finish the one before, so
+under sustained load the latency lies between one and two engine periods.
+The values below come from sign-off's bench check in run ``final-top-1``
+(``signoff run signoff/chcomp.toml -j 2 --only bench,coverage,mutants``),
+whose figures line read
 ``bench_layer_cycles=4181 bench_report_interval_cycles=522.62
-bench_loop_cycles=8 bench_latency_cycles=8099``.
+bench_loop_cycles=8 bench_latency_cycles=7540.5
+bench_latency_max_cycles=8099``.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +274,10 @@ bench_loop_cycles=8 bench_latency_cycles=8099``.
    * - ``loop_cycles``
      - 8
      - 9, checked by the bench
-   * - ``latency_cycles``, max
+   * - ``latency_cycles``, mean
+     - 7,540.5
+     - recorded only
+   * - ``latency_max_cycles``
      - 8,099
      - recorded only
    * - latency into an idle engine (report 0)
@@ -269,25 +293,25 @@ The ``engines`` run of the same check read ``LOOP_MAX`` 8 and ``LAYER_MAX``
 Run time
 --------
 
-In the same sign-off run the twelve runs took 8.7 s of simulation together
-(``rtl_simulation_s``), and the bench check took 75 s with its build on two
-cores. Per run, in seconds of CPU from the run logs:
+In run ``final-top-1`` the twelve runs took 7.2 s of simulation together
+(``rtl_simulation_s``), and the bench check took 282 s with its build on two
+cores, beside the engine's run. Per run, in seconds of CPU from the run logs:
 
 ===================  =========
 run                  CPU (s)
 ===================  =========
-``workload``         0.60
-``directed``         0.42
-``framing``          0.33
-``mask``             1.46
-``scale``            0.57
-``backpressure``     1.06
-``core_reset_even``  0.71
-``core_reset_odd``   0.50
-``apb_reset_even``   0.61
-``apb_reset_odd``    0.65
-``status``           0.70
-``engines``          1.10
+``workload``         0.42
+``directed``         0.39
+``framing``          0.26
+``mask``             1.23
+``scale``            0.43
+``backpressure``     0.70
+``core_reset_even``  0.68
+``core_reset_odd``   0.48
+``apb_reset_even``   0.43
+``apb_reset_odd``    0.57
+``status``           0.58
+``engines``          0.99
 ===================  =========
 
 Seen to fail
@@ -355,45 +379,160 @@ copies of the RTL with one line changed. None of them is kept.
    * - ``report_valid`` without reset, in the four-state simulator
      - ``framing``
      - ``report_valid is unknown``
+   * - Pursuit's gap counter restarted in every cycle
+     - ``workload``, ``status``, ``engines``
+     - ``LAYER_MAX 4137 is more than eight passes and seven gaps of
+       LOOP_MAX 1 allow (4088)``
+   * - Rounding constant 8194 in the stage 2 multiply of transform lane 1
+     - ``directed``
+     - ``report mismatch on directed layer 8``
+
+Coverage
+--------
+
+Sign-off's coverage check builds the bench with line and branch coverage and
+adds up all twelve runs. A module counts once however many instances it
+has, so the engine's figures are those of ``chcomp_engine`` and its units as
+the top's bench drives them through all eight copies. The bar is 90% of
+lines and of branches at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - level
+     - run
+     - lines
+     - branches
+   * - engine
+     - ``final-engine-1``
+     - 100% (1,030 of 1,030)
+     - 99.78% (461 of 462)
+   * - top
+     - ``final-top-1``
+     - 99.94% (1,673 of 1,674)
+     - 99.60% (754 of 757)
+
+Before this, run ``engine-full-3`` measured 84.3% of lines and 87.2% of
+branches at the engine, and run ``top-full-1`` 89.7% of lines at the top.
+Nearly all of the difference is the twiddle ROM. The reset bypass in
+``chcomp_engine`` and ``reset_sync`` was the other gap, and the test mode
+part of ``core_reset_even`` now covers it.
+
+Points that no input can reach are excluded in the two configurations, with
+these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - point
+     - points
+     - reason
+   * - ``twiddle_rom``, 64 of the 128 entries
+     - 64
+     - The FFT stages ask for W(4i) and W(8i) and the transform lanes for
+       W(s r) with subband s up to 31 and rotation r up to 3, so every
+       index below 32, the even ones below 64 and the multiples of 3 up to
+       93 are used. The other 64 entries are never selected.
+   * - ``pursuit``, the saturation of the gap counter at 255
+     - 2
+     - Pursuit has no stall inside a layer, so every pass-to-pass gap is 8
+       cycles.
+   * - ``pursuit``, the saturation of the layer counter at 65,535
+     - 2
+     - For the same reason every layer takes 4,137 cycles.
+
+Three points stay uncovered and stay counted, since we can't show that no
+input reaches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - point
+     - why no run reaches it
+   * - ``transform``, the ``else`` of ``else if (busy)``
+     - The unit's clock gate opens only with ``busy`` or ``start``, so the
+       arm needs a clock edge with neither, which only ``scan_en`` gives. A
+       functional run can't raise ``scan_en``, because in gate-level
+       simulation that shifts the netlist's scan chains.
+   * - ``apb_regs``, ``default`` of the configuration write
+     - A write completes without ``apb_slverr`` only to ``CTRL``, ``MASK``
+       or ``SCALE``, and APB holds the address from the setup phase to the
+       access phase. Only a master that breaks the protocol reaches it.
+   * - ``quantizer``, the ``else`` of ``if (delays_load)``
+     - The quantizer takes a header only once its pipeline is empty, and by
+       then the merge has always captured the delays word as well. No run
+       has shown a gap between the two words.
 
 Mutants
 -------
 
-Sign-off's mutant check (run ``mutants-top-1``, 9.5 minutes) caught 27 of
-30 mutants over all modules and 20 of 20 in control logic, against bars of
-26 and 14. Each survivor was followed up, and with the edge layers run
-``mutants-top-2`` caught 28 of 30 and 20 of 20:
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, against bars of 26 and 14. At the engine's level it draws
+from the engine's modules alone and puts each mutant into all eight copies,
+which the same twelve runs test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - level
+     - run
+     - all modules
+     - control logic
+   * - top
+     - ``final-top-1``
+     - 28 of 30
+     - 20 of 20
+   * - engine
+     - ``final-engine-1``
+     - 29 of 30
+     - 17 of 20
+
+Before this, the engine's run ``engine-full-3`` caught 28 of 30 and 16 of
+20, and the top's run ``mutants-top-2`` 28 of 30 and 20 of 20. Two of the
+engine's survivors are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - test
+   * - ``fft_stage``: rounding constant 8192 changed to 8194 in the
+       constant multiply of stage 2, transform lane 1
+     - Only products whose low 14 bits are 8190 or 8191 tell the two
+       apart, and in 9,000 random channel layers run through the model with
+       and without the change no report differed at either shift. The
+       directed case now ends with a rounding layer, one beam
+       with two subbands set. After the pre-rotation by r = 2, subband 1
+       reaches that multiply as a value with im - re = -705, and 11585 x
+       -705 leaves 8191 in the low bits. Subband 7 was chosen with the model
+       so that the extra 1 changes the report at shift 5. ``directed``
+       catches it with ``report mismatch on directed layer 8``.
+   * - ``pursuit``: the gap counter's start condition stuck at 1
+     - The counter then restarts in every cycle and ``LOOP_MAX`` reads 1,
+       which is still within 1 to 9. The bound of ``LAYER_MAX`` against
+       ``LOOP_MAX`` (see Checks in every run) catches it in ``workload``,
+       ``status`` and ``engines``.
+
+These survive, at the top:
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - survivor
-     - answer
-   * - ``scale_saturate``: the lower clip bound -32768 changed to -32766,
-       in transform lane 1 of engine 6
-     - Only a transform output of exactly -32768 or -32767 tells the two
-       apart. The directed case now ends with two edge layers, full-scale
-       tones whose real part at shift 5 is exactly -32767 at delay 2
-       (lane 1) and -32768 at delay 0 (lane 0), without saturating. The
-       first of them is the seventh directed layer, so it reaches engine 6,
-       where the mutant sets the saturation flag.
+     - state
    * - ``status_bridge``: bit 6 of ``LOOP_MAX`` stuck at 0
-     - Listed as a weakness. The pass-to-pass gap is 8 cycles in every
-       layer and pursuit never stalls inside a layer, so no input at the
-       ports can make the gap reach 64. The bench checks ``LOOP_MAX``
-       between 1 and 9.
+     - Weakness. The pass-to-pass gap is 8 cycles in every layer, so no
+       input at the ports can make it reach 64.
    * - ``clock_gate``: the enable of one transform clock gate stuck at 1
-     - Listed as a weakness. A gate that never closes changes power, not
-       function, so no test at the ports can see it. The proof that would
-       set it aside did not finish on the whole design.
+     - Weakness. A gate that never closes changes power, not function.
 
-At the engine's level the check draws its mutants from the engine's
-modules alone and tests every copy through the same twelve runs. Run
-``mutants-engine-1`` caught 28 of 30 and 16 of 20 in control logic
-(bars 26 and 14). An earlier run with the workload alone
-(``engine-full-1``) caught only 25 of 30, which is why the engine's
-configuration now lists all twelve runs. The survivors are open:
+and at the engine:
 
 .. list-table::
    :header-rows: 1
@@ -402,25 +541,27 @@ configuration now lists all twelve runs. The survivors are open:
    * - survivor
      - state
    * - ``transform``: reset value of ``bank_wr_half`` inverted
-     - Weakness: the half select matters only with ``bank_wr_en``, which
+     - Weakness. The half select matters only with ``bank_wr_en``, which
        resets low, so no output changes.
-   * - ``fft_stage``: rounding constant 8192 changed to 8194 in the
-       constant multiply of stage 2
-     - Open: only products whose low 14 bits are 8190 or 8191 tell the two
-       apart, about 1 in 8,000. A layer searched with the model's stage
-       trace to hit that case is the better test still to be written.
-   * - ``engine_control``: the write of a buffer's shift always taken
-     - Open: needs a shift change between the ingest of two layers into
-       one engine while the other buffer is still in use.
    * - ``transform``: the unit's clock gate always enabled
-     - Weakness: power only.
+     - Weakness, power only.
+   * - ``engine_control``: the write of buffer 1's shift bit 0 taken on
+       every layer load
+     - No test can show it. Buffer 1's shift is read once, when its
+       transform starts. The next layer can load into buffer 0 only after
+       buffer 0's previous layer has been sent, and so after that layer's
+       pursuit has released the bank. Buffer 1's transform starts at that
+       release, or as soon as its own layer has loaded if that is later, and
+       its layer always loads first. The overwrite therefore always lands
+       after the read. Shifts 5 and 3 also share bit 0.
    * - ``result``: ``magnitude_busy`` with ``compare_valid`` inverted
-     - Open: the busy flag only delays the result unit; a run with results
-       arriving back to back at the c_max search would show it.
-   * - ``pursuit``: the gap counter's start condition stuck at 1
-     - Open: ``LOOP_MAX`` is checked between 1 and 9, and the stuck
-       condition still gives a gap within that range; the ``engines`` run
-       should check the exact gap of 8.
+     - Timing only. The flag then clears in the cycle of the last compare
+       instead of one cycle later, so the finished layer goes to the result
+       unit one cycle early, after the slot has taken its last update.
+       Every report word is the same and leaves one cycle earlier (4,827
+       cycles into an idle engine instead of 4,828, seen on a scratch copy
+       of the RTL). The specification sets no exact latency, so the bench
+       does not check one.
 
 Running the bench
 -----------------
