@@ -90,10 +90,9 @@ foreach rect $plain {
   $blockage setSoft
 }
 
-# The keep-out in the middle channel under the chosen column holds no cells
+# The keep-out in the middle channel holds no cells
 # and no routing on M1 to M4.
-set center_x [expr {$edge + $keepout_column * ($engine_width + $gap) + $engine_width / 2.0}]
-set center_y [expr {$channel_low + $channel / 2.0}]
+lassign $keepout_center center_x center_y
 set half [expr {$keepout_size / 2.0}]
 set box [lmap value [list [expr {$center_x - $half}] [expr {$center_y - $half}] [expr {$center_x + $half}] [expr {$center_y + $half}]] {
   expr {int(round($value * $dbu))}
