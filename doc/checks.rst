@@ -206,3 +206,269 @@ Not covered
   it with whichever engine netlist is placed at the time. A change of the
   engine's ports between the two would show as a failed trace or
   elaboration.
+
+Flat timing
+===========
+
+Sign-off times the top with every engine as its Liberty view, and the
+engine alone with budgets on its ports, so no run sees a path through both
+levels' wires and both clock trees at once. The flat timing check links
+``chcomp`` with the routed engine netlist under all eight ``u_engineN``
+instances and times the whole at SS and FF, in ``func`` and ``shift``, one
+corner and one mode a session. ``scripts/flat_timing.tcl`` holds the timing
+commands and ``scripts/flat_timing.py`` runs the four sessions and judges
+them. The timer that runs the script is named in ``tools/checks.mk``.
+
+What is read
+------------
+
+Both levels come from their sign-off run folders, ``TOP_SIGNOFF_RUN`` and
+``ENGINE_SIGNOFF_RUN``. They default to ``build/signoff/chcomp`` and
+``build/signoff/chcomp_engine``, the folders that a plain sign-off run of
+each level writes.
+
+=================  ==========================================================
+input              files
+=================  ==========================================================
+netlists           ``layout/final.v`` of the engine run, then of the top run
+parasitics         the top's ``parasitics/<corner>.spef``, and the engine's
+                   once for every engine instance (``read_spef -path``)
+cell libraries     ASAP7 LVT, RVT and SLVT Liberty of the corner from the
+                   trimmed kit, chosen as ``flow/common/kit.tcl`` and
+                   ``flow/common/corners.tcl`` choose them
+SRAM libraries     ``fakeram_256x64`` and ``fakeram7_256x32``, typical only
+constraints        ``constraints/chcomp.<mode>.sdc``, then the two SRAM
+                   derate lines of ``constraints/chcomp_engine.<mode>.sdc``
+=================  ==========================================================
+
+The design is linked from Liberty alone, with no LEF. Clocks are
+propagated, the analysis is on-chip variation, and recovery, removal and
+clock gating checks are on, as in sign-off. The parasitics are read before
+the SDC, because the port budgets count from the mean clock arrival, and
+once more after it, because a load set after them is timed wrongly until
+they are read again.
+
+Two details keep a session close to what sign-off reads:
+
+* OpenSTA passes no clock edge through an ``ICG`` cell whose ``ENA`` or
+  ``SE`` is held at 1, so in ``shift`` every register behind a clock gate
+  would be untimed. The session reads copies of the three sequential
+  libraries without the ``when`` condition on the gate's clock-to-output
+  arc. These are the same 10 lines a library that sign-off takes out.
+* In sign-off the engines are macros, and none of their registers counts
+  towards the mean clock arrival behind the port budgets. While the SDC is
+  read, the budget helper is given the top's own registers only. The
+  reference flops then agree with those of sign-off's composed SDC
+  (``u_quantizer.s3_u[29]`` at SS and ``u_report_format.entries[3][26]`` at
+  FF for ``clk``). In a trial run that counted the engines' registers as
+  well, the ``clk`` reference at FF arrived 9.5 ps earlier, and hold from
+  ``ingest_data[59]`` read -2.8 ps. The budgets would then mean something
+  other than what the constraints were written for.
+
+What is judged
+--------------
+
+A session fails on any of the following:
+
+* an exit code other than 0, a time-out (30 minutes), an error line, or a
+  warning other than the one that says the design was linked without LEF
+* a missing input, a line of the session's facts that does not parse, or a
+  session that stops before its last report
+* a cell in no Liberty file (``link_design -no_black_boxes``), or a set of
+  linked engines that differs from the instances in the top's netlist
+* a loaded net without parasitics. Drivers without a net or without a load
+  (461 in every session, such as the unused ``CON`` outputs of full adders
+  and the ports ``apb_wdata[31:8]``) are counted, not judged
+* an item of ``check_setup``, except an input port that drives nothing and a
+  port or pin that only a ``set_max_delay`` bounds, where every path through
+  it must have a finite slack. In ``func`` that keeps ``rst_n``,
+  ``presetn`` and the first stages of both reset synchronizers
+* negative worst setup or hold slack, or a negative TNS
+* clock gate conditions missing from a sequential library, or SRAM derates
+  other than the two lines of the engine's SDC
+
+The worst slack is also found for each level (endpoints in the top and in
+each engine), and the smallest of these must equal the session's total.
+
+Running it
+----------
+
+``make flat-timing`` runs the self-test and then the four sessions, 4
+threads each, one after the other. Other run folders are given on the
+command line, for example::
+
+    make flat-timing TOP_SIGNOFF_RUN=build/signoff/top-full-1 ENGINE_SIGNOFF_RUN=build/signoff/engine-full-3
+
+Each session leaves ``session.log``, ``facts.tsv``, ``check_setup.rpt`` and
+the five worst setup and hold paths of each path group (``setup.rpt``,
+``hold.rpt``) in ``build/vscripts/flat_timing/<mode>_<corner>/``, and
+``summary.txt`` lists the figures of all four.
+
+The self-test runs one SS ``func`` session with two faults planted. The
+engine's parasitics are left out for the last engine instance, and the
+setup uncertainty of ``clk`` is raised by 1 ns. It expects a failure for
+nets without parasitics in ``u_engine7`` and one for negative setup slack.
+A facts line with one field too many must also be refused.
+
+Results
+-------
+
+All figures below come from ``make flat-timing`` started at 2026-12-21
+13:39:35 UTC on the run folders ``top-full-1`` and ``engine-full-3``, which
+took 215 s, and every session passed. TNS was 0 in every session. Its
+self-test saw 56,082 loaded nets without parasitics (55,950 inside
+``u_engine7`` and 132 top nets into it) and a setup slack of -955.3 ps.
+
+=======  ======  ==========  =========  ==========  =========
+mode     corner  setup (ps)  top setup  hold (ps)   top hold
+=======  ======  ==========  =========  ==========  =========
+func     SS      17.66       35.73      29.26       29.26
+func     FF      237.39      237.39     6.79        6.79
+shift    SS      311.71      311.71     29.26       29.26
+shift    FF      586.47      586.47     6.79        6.79
+=======  ======  ==========  =========  ==========  =========
+
+The worst paths were these:
+
+* ``func`` SS setup lies inside every engine, from
+  ``u_transform.g_lane[0].u_lane.u_stage1.g_multiply.twiddle_diff[2]`` to
+  ``...u_multiply.k2[28]`` (17.66 ps in each copy).
+* ``func`` FF setup runs from ``report_ready`` to
+  ``u_report_format.reserved[0]``. In ``shift`` it runs from
+  ``u_apb_regs.held_mask[0]`` (``pclk``) to ``u_config_fetch.mask[0]``
+  (``clk``), under the 904.2 ps crossing bound.
+* Hold in every session runs from ``ingest_data[59]`` to
+  ``u_ingest_dispatch.u_input.spare_data[59]``.
+
+The table compares each level with its own sign-off run. The engine rows
+take the worst endpoint inside any engine.
+
+======================  =============  =================  ==============
+figure                  flat (ps)      sign-off (ps)      run
+======================  =============  =================  ==============
+engine setup, func SS   17.66          18.51              engine-full-3
+engine hold, func SS    30.93          30.90              engine-full-3
+engine hold, func FF    13.32          13.33              engine-full-3
+top setup, func SS      35.73          37.1               top-full-1
+top setup, func FF      237.39         237.4              top-full-1
+top hold, func SS       29.26          29.3               top-full-1
+top hold, func FF       6.79           6.7                top-full-1
+======================  =============  =================  ==============
+
+Hold inside the engines agrees with the engine alone to 0.04 ps, so the
+engine needs no extra hold margin for flat timing as it stands, and the
+top's figures agree with its sign-off to 1.4 ps. In ``func`` at FF and in both
+``shift`` sessions the worst setup endpoint of an engine is a scan input
+driven from the top (``scan_in[30]`` into ``u_engine7``, 375.99 ps at FF),
+where the engine alone had a port budget.
+
+Not covered
+-----------
+
+* The typical corner is not timed here, only by sign-off.
+* Both runs have one extraction, so their SS, FF and TT parasitics are the
+  same file, and coupling is taken as grounded capacitance.
+* ``top-full-1`` was routed against the engine views from before the SRAM
+  clock fix of ``engine-full-3``. The pair linked and timed clean, but the
+  figures belong to this pair and not to a top routed on the current views.
+
+Sensor keep-out position
+========================
+
+The top has a 30 x 30 um keep-out for the chip's thermal sensor, a hard
+placement blockage with M1 to M4 obstructions in the channel between the
+two engine rows. The sensor should read the hottest point it can reach, so
+its keep-out belongs where the smoothed power density of the routed layout
+peaks. ``scripts/keepout_power.py`` finds that point and compares the
+keep-out with it.
+
+What is read
+------------
+
+=======================  ====================================================
+input                    use
+=======================  ====================================================
+top's routed DEF         die, instance placements, engine placements and
+                         orientations, and the keep-out blockage
+engine's routed DEF      instance placements inside the engine, and its die
+power tables             ``power/instances.tsv`` of the top's and the
+                         engine's sign-off runs (typical corner, the
+                         workload's activity)
+LEF files of the kit     cell and SRAM sizes
+=======================  ====================================================
+
+Each engine instance carries the engine's whole power map, placed at its
+origin and mirrored about the x axis where it is placed ``FS`` (MX). The
+top's own table lists the engines with no power, and any power it gave them
+would be left out. The engine's table holds the SRAMs' Liberty power only,
+so each SRAM also gets the estimate that sign-off adds for the drop run
+(``[power] macro_mw`` of ``signoff/chcomp_engine.limits.toml``: 4 mW for a
+256x64 and 2.5 mW for a 256x32). Every powered instance must be found in its DEF, and a
+line of a power table or of a DEF section that does not parse fails the
+check.
+
+The proxy
+---------
+
+The power is binned on a 1 um grid. A standard cell goes into the bin of
+its center and an SRAM is spread over its outline. The map is then
+smoothed by a Gaussian with a full width at half maximum of 100 um
+(sigma 42.5 um), with mirror images at the die edges, which treats the
+edges as insulating. The result is a power density in W/mm2.
+
+We use a Gaussian rather than a 100 um box filter because its value changes
+smoothly with position, so the maximum is well defined. With a box, the
+value jumps as an SRAM or a dense cluster enters or leaves the window, and
+the best position moves by the width of the step.
+
+The search covers every keep-out center on a 2 um grid for which the whole
+keep-out lies in the channel with 4 um to either engine row, as the
+floorplan requires, and between the left edge of the leftmost engine and
+the right edge of the rightmost one. The proxy of a
+position is the smoothed density at the keep-out's center.
+
+The check fails when the keep-out center is more than 2 um from the best
+center in x or y, when it lies within 2 um of the block's center, or when
+the keep-out leaves the channel. The tolerance is one search step. The
+best grid center lies within half a step of the true peak, and the map's
+1 um bins add up to half a step more.
+
+``make keepout-power`` runs the self-test and then the check, with output in
+``build/vscripts/keepout_power/``. The self-test plants a point source of
+twice the total power at a quarter of the die's width, in the middle of the
+channel, and expects the best center within 2 um of it and a failure for
+the current keep-out. It also moves the keep-out to the block's center and
+expects that failure, and feeds a power table and a DEF with one broken
+line each, which must be refused.
+
+Results
+-------
+
+The keep-out was first placed under engine column 3 from the west, in the
+middle of the channel. The check then moved it in three steps, each on a
+top routed with the keep-out where the step before had put it, with the
+top's power from a ``--only power`` sign-off run of that layout and the
+engine's from run ``engine-full-3``. The self-test caught every planted
+fault in each run.
+
+==============  ====================  =============  ====================  =============  ===========
+top run         keep-out (um)         proxy (W/mm2)  best (um)             proxy (W/mm2)  keep-out
+==============  ====================  =============  ====================  =============  ===========
+``top-ir-1``    (347.76, 185.49)      0.4422         (302.18, 179.65)      0.4887         -9.50%
+``top-power-2`` (302.18, 179.79)      0.4847         (326.18, 179.65)      0.5020         -3.44%
+``top-power-3`` (318.18, 179.79)      0.5018         (316.18, 189.65)      0.5053         -0.69%
+``top-power-4`` (316.18, 184.65)      0.4920         (318.18, 179.65)      0.4978         -1.17%
+==============  ====================  =============  ====================  =============  ===========
+
+In x the keep-out settled within one step of the best position, at 316
+to 318 um. In y it does not settle. Most of the peak comes from the top's
+own logic in the channel, and those cells move to whichever side of the
+channel the keep-out leaves free, so the best center jumps between the
+channel's lower and upper limit while the proxy varies by about 1% over
+the channel's height. The layout keeps the position of ``top-power-3``,
+which reads 0.69% below the best, and the check stays open in
+``signoff/pending`` with that figure.
+
+The first run, on ``top-full-1``, had put the best center at (300.18,
+175.65) um. That search allowed no clearance to the engine rows and left
+the SRAM estimates out, which the check now includes.

@@ -211,10 +211,16 @@ Keep-out
 
 The keep-out for the chip's thermal sensor and process monitor is 30 x
 30 um, a hard placement blockage with routing blockages on M1 to M4, and
-the rows under it are removed. For now it sits in the middle channel under
-engine column 3 from the west, centered at (347.76, 185.49) um, with
-9.84 um to each engine row. That is off the block's center by 69.5 um.
-Its final place follows a power density estimate of the routed top.
+the rows under it are removed. Its center is set in
+``flow/chcomp/settings.tcl`` from the power proxy of the routed top
+(``scripts/keepout_power.py``, described in ``doc/checks.rst``): the
+routed power of the top and of every engine spread by a 100 um Gaussian,
+searched over the channel between the engine rows with 4 um to either row.
+It sits at (318.18, 179.79) um, 4.14 um above the lower engine row and
+39.8 um west of the block's center. The search moved it from its first
+place under engine column 3 in three steps. The x position settled, but the
+best y flips between the channel's two limits as the top's cells move
+aside, and that check is still open (``signoff/pending``).
 
 Sensor corridor
 ~~~~~~~~~~~~~~~
@@ -227,15 +233,15 @@ and runs sideways to the nearest plain channel between two engine columns,
 then straight down that channel to the south edge of the die. The engines
 stay clear of it.
 
-With the keep-out of run ``pd-top-9`` both neighbouring channels are
-69.55 um from its center, and the script takes the west one, between
-engines 2 and 4 in the bottom row:
+With the keep-out at (318.18, 179.79) um the nearest plain channel is the
+one between engines 2 and 4 in the bottom row, 40 um west of the keep-out's
+center:
 
 =================  ==========================  ===========================
 leg                x (um)                      y (um)
 =================  ==========================  ===========================
-sideways           276.208 to 332.760          170.490 to 174.490
-down the channel   276.208 to 280.208          0 to 174.490
+sideways           276.208 to 303.180          164.790 to 168.790
+down the channel   276.208 to 280.208          0 to 168.790
 =================  ==========================  ===========================
 
 The channel is 10.368 um wide, so the corridor keeps 3.18 um to the engine
