@@ -78,16 +78,21 @@ First round
        W/mm² gives 1.7 to 2.0% against 1.5%.
      - moderate
      - The limit is split 2.0% at the top and 0.5% in an engine.
-     - Top drop run with SRAM power alone, then sign-off ``ir`` at both
-       levels (open).
+     - Top drop run with SRAM power alone (``make signoff-sram-drop``),
+       then sign-off ``ir`` at both levels: the engine reads 0.13%
+       (``engine-full-4``), the top 1.19% on VDD and 0.84% on VSS with
+       each engine's own 38.04 mW (``top-ir-1``).
    * - R8
      - The hottest 30 um window of cell power always lies inside an engine,
        so "the block's hottest area" can never hold the keep-out.
      - moderate
      - Temperature proxy: per-instance power spread over about 100 um,
        searched between the engine rows only.
-     - Project script on the routed top with sign-off's power report
-       (open).
+     - ``scripts/keepout_power.py`` on the routed top with sign-off's
+       power reports. The keep-out's x settled at 318 um within one
+       search step; its y stays open, because the best center flips
+       between the channel's limits as the top's cells move aside (0.69%
+       below the best in ``top-power-3``, listed in ``signoff/pending``).
    * - R9
      - A shift written in mid-traffic split one layer's beams between two
        scales, because layers wait about 3,600 cycles in a matrix buffer.
@@ -169,8 +174,10 @@ Second round
        routed sign-off run, which is sign-off's default for a hardened
        block, and the run fails if that load is missing. The M8 and M9
        straps are sized for 2.5 W/mm² with margin.
-     - Top sign-off ``ir`` (open: run ``top-full-1`` counted the engines
-       with their Liberty power only and read 6.8% fed at the M9 pins).
+     - Top sign-off ``ir`` with bump feed points and each engine at its
+       own run's 38.04 mW: 1.19% on VDD and 0.84% on VSS (``top-ir-1``).
+       Run ``top-full-1`` had counted the engines at their Liberty power
+       only and read 6.8% fed over the M9 pins.
    * - S4
      - The sensor and monitor in the keep-out had no wiring route to the
        block's edge: M1 to M4 are blocked over it, M8 and M9 carry power,

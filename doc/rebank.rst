@@ -52,5 +52,10 @@ the README's table of results.
 First timing
 ------------
 
-The first placed timing of the engine, with the read paths from both halves
-into the pursuit lanes, is recorded in ``runs/`` once the engine is placed.
+The routed engine meets setup by 18.5 ps and hold by 13.3 ps at sign-off
+(runs ``engine-full-3`` and ``engine-full-4``, same layout). Its worst
+setup path lies in the transform's twiddle multiply, not on a read from
+the two halves into the pursuit lanes (flat timing, ``doc/checks.rst``).
+The bench measures a layer period of 4,181 cycles, a loop of 8 cycles and
+a report every 522.62 cycles (``engine-full-4``), so the rebank costs no
+cycle against the plan with the single 256x128 macro.

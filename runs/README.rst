@@ -215,3 +215,30 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0 (router)
      - 206,419
+   * - top-power-2 to top-power-4, ``../doc/checks.rst``
+     - chcomp
+     - route; power only, keep-out moves
+     - 0
+     - 0
+     - see record
+     - none
+     - 0 (router)
+     - 206,419
+   * - engine-full-4, ``engine_signoff.rst``
+     - chcomp_engine
+     - whole sign-off, open on the stale record row
+     - 0 (+0.0185)
+     - 0
+     - +0.0133
+     - none
+     - 0
+     - 20,021
+   * - engine-full-5, ``engine_signoff.rst``
+     - chcomp_engine
+     - whole sign-off, SIGNOFF PASS
+     - 0 (+0.0185)
+     - 0
+     - +0.0133
+     - none
+     - 0
+     - 20,021

@@ -98,3 +98,42 @@ Not run
 
 The top has had no whole sign-off run. frozen, rebuilt, levels and faults
 had nothing to judge at this level.
+
+Fourth and fifth runs
+---------------------
+
+Run ``engine-full-4`` (9 cores, 35 minutes) was the first whole run after
+the bench's coverage and mutant work and with ``--record``. The engine's
+RTL and layout were those of ``engine-full-3``, streamed again to a GDS
+without time stamps. Every check passed but record, which failed only
+because ``signoff/pending`` still held its row::
+
+    PASS  coverage     69 of 69 items passed, 1338 s
+    PASS  mutants      2 of 2 items passed, 2039 s
+    PASS  ir           2 of 2 items passed, 2099 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row chcomp_engine:record: remove the row
+    SIGNOFF FAIL chcomp_engine (not signed off): 28 passed; failed: record
+
+The top's levels check needs the engine's run to say PASS, so the
+engine's and the top's record rows and the top's levels row left
+``signoff/pending``, and the engine ran whole once more as
+``engine-full-5`` (9 cores, 36 minutes), on the same layout and bench::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS chcomp_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ==============  ==============  ==============
+figure                 engine-full-3   engine-full-4   engine-full-5
+=====================  ==============  ==============  ==============
+setup slack            +18.5 ps        +18.5 ps        +18.5 ps
+hold slack             +13.3 ps        +13.3 ps        +13.3 ps
+power                  38.0 mW         38.04 mW        38.04 mW
+coverage, lines        84.3%           100%            100%
+coverage, branches     87.2%           99.78%          99.78%
+mutants                28/30, 16/20    29/30, 17/20    29/30, 17/20
+verdict                FAIL            FAIL (record)   PASS
+=====================  ==============  ==============  ==============
+
+The engine is signed off as of ``engine-full-5``. Its figures are in
+``runs/signoff.csv``, which the sign-off command writes with ``--record``.
