@@ -242,3 +242,21 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 20,021
+   * - top-full-2, ``top_signoff.rst``
+     - chcomp
+     - whole sign-off, fails DRC inside the engines' SRAMs
+     - 0 (+0.0574)
+     - 0
+     - +0.0075
+     - none
+     - 14,956 markers
+     - 206,419
+   * - chcomp-sram-drop, ``top_signoff.rst``
+     - chcomp
+     - power and ir with SRAM power alone
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - 206,419

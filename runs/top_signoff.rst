@@ -43,3 +43,63 @@ estimates without the engines' own load. That is review case S3, and the
 top's drop run needs the engines' routed power before it means anything.
 The rest of the run (drc, routing, mutants, rtl, levels, record) had not
 finished when this record was written.
+
+Second whole run
+================
+
+Run ``top-full-2`` (11 cores, 81 minutes, with ``--record``) judged the top
+rebuilt from synthesis after the reset-bypass fix, on the power grid with
+M8 and M9 bundles and bump feed points, with the keep-out at (318.18,
+179.79) um and the engines' routed views of ``engine-full-5``. It passed
+28 checks and failed one::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  drc          3 of 5 items passed, 4714 s
+            fail rule/M4.S.2: 32 of 'Min. horizontal spacing between M4 : 40nm' ... stock blocks have none
+            fail rule/M4.W.3: 11114 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... stock blocks have none
+    SIGNOFF FAIL chcomp (not signed off): 28 passed; failed: drc
+
+==========================  ==============  =========================
+figure                      ``top-full-1``  ``top-full-2``
+==========================  ==============  =========================
+setup slack, func SS        +37.1 ps        +57.4 ps
+hold slack, func FF         +6.7 ps         +7.5 ps
+power (engines at 38.04 mW) not counted     313.85 mW
+static drop, VDD / VSS      6.80% / 6.40%   0.77% / 1.10%
+crossings                   254 unlisted    pass
+coverage, lines / branches  89.7%           99.94% / 99.60%
+mutants                     28/30, 20/20    28/30, 20/20
+levels                      open            pass (``engine-full-5``)
+DRC                         not finished    14,956 markers in 2 rules
+==========================  ==============  =========================
+
+The DRC markers
+---------------
+
+All 14,956 markers (the lyrdb files of the 426 windows hold more than the
+summary line counts) lie inside the footprint of an SRAM in one of the
+engines, in both rows, so they come from the engine's layout and not from
+the top's. The M4.W.3 markers sit on the M4 layer of the
+``via4_5_216_96`` arrays that join the engine's M5 straps to the SRAMs'
+M4 supply bars, and the M4.S.2 markers at the pin edge of the second
+matrix SRAM (engine x 72.68 um), where the router's wires end on the SRAM
+pins. The SRAMs have no layout. The engine's own run takes them as their
+LEF pins, so the via pads merge into the supply bars there and its DRC
+passes, but at the top the SRAMs inside the engine's GDS stay empty and
+the same via pads stand alone. The engine's run samples 42 of its 208
+windows and the top's run 426 of 2,128, so neither covers every window.
+
+The next step is to stream the SRAMs' LEF pin and obstruction shapes into
+the empty SRAM cells of the engine's GDS, so that both levels see the
+same metal, and to run both levels again. The item is open in
+``signoff/pending``.
+
+Other notes of this run: the equivalence check rests 417 of its 15,011
+compare points (``u_quantizer.cmax_power`` among them) on 20,000 random
+cycles rather than a proof. The project's own checks prove the
+synthesized and the placed netlists against the RTL (``make equivalence``
+and ``equivalence-placed``, in CI), so only the routed netlist rests on
+that partly simulated check. Flat timing on this run and ``engine-full-5`` passes in all
+four sessions (worst setup 17.66 ps inside the engines at SS, worst hold
+7.53 ps at FF, ``make flat-timing``). The first drop run with SRAM power
+alone (``chcomp-sram-drop``, 177.6 mW) read 0.72% on VDD and 1.09% on VSS.
