@@ -362,6 +362,22 @@ top's figures agree with its sign-off to 1.4 ps. In ``func`` at FF and in both
 driven from the top (``scan_in[30]`` into ``u_engine7``, 375.99 ps at FF),
 where the engine alone had a port budget.
 
+The final pair, ``top-full-2`` with ``engine-full-5`` (the default run
+folders of ``make signoff``), passed every session as well:
+
+=======  ======  ==========  =========  ==========  =========
+mode     corner  setup (ps)  top setup  hold (ps)   top hold
+=======  ======  ==========  =========  ==========  =========
+func     SS      17.66       53.27      26.47       26.47
+func     FF      250.72      250.72     7.53        7.53
+shift    SS      325.98      325.98     26.47       26.47
+shift    FF      627.67      627.67     7.53        7.53
+=======  ======  ==========  =========  ==========  =========
+
+Its worst hold path runs from ``g_bus[0].u_stage.u_buffer.spare_data[16]``
+to the scan input of ``spare_data[15]``, and agrees with sign-off's hold
+slack of the top (7.48 ps at FF in ``top-full-2``) to 0.05 ps.
+
 Not covered
 -----------
 

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something; each has a record beside this
-file. Slack figures are at SS 0.63 V 100 C in the ``func`` mode unless the
+file. ``signoff.csv`` holds the figures of the whole sign-off runs made
+with ``--record``, written by the sign-off command itself. Slack figures are at SS 0.63 V 100 C in the ``func`` mode unless the
 record says otherwise, in ns. Area is the core area in um².
 
 .. list-table::
