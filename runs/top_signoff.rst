@@ -89,10 +89,27 @@ passes, but at the top the SRAMs inside the engine's GDS stay empty and
 the same via pads stand alone. The engine's run samples 42 of its 208
 windows and the top's run 426 of 2,128, so neither covers every window.
 
-The next step is to stream the SRAMs' LEF pin and obstruction shapes into
-the empty SRAM cells of the engine's GDS, so that both levels see the
-same metal, and to run both levels again. The item is open in
-``signoff/pending``.
+We tried the obvious fix on a scratch copy of the streaming script, which
+drew the SRAMs' LEF pin shapes (M4, datatype 251 in the layer map) as M4
+metal in the otherwise empty SRAM cells of the engine's GDS, and ran the
+engine's drc and lvs on that GDS (run ``try-sram-pins-engine``, ``--only
+drc,lvs``, same 42 sampled windows). LVS passed, the M4.W.3 markers were
+gone, and 20 M4.S.2 markers remained::
+
+    PASS  lvs          7 of 7 items passed, 221 s
+    FAIL  drc          3 of 4 items passed, 801 s
+            fail rule/M4.S.2: 20 of 'Min. horizontal spacing between M4 : 40nm' at (56.06, 6.92) in chcomp_engine ...
+
+They sit at the pin edge of the first matrix SRAM (engine x 56.0 um), as
+the top's sit at the second one's (x 72.7 um): the router's wire ends on
+one SRAM pin come within 24 to 30 nm of the next pin. So M4.W.3 is an
+effect of the SRAMs' empty cells, while M4.S.2 is a real spacing fault of
+the engine's SRAM pin access, which its own run with sampled windows had
+not shown. The scratch change was not kept, because it alters the GDS that
+``engine-full-5`` signed off without curing the spacing. Both steps are
+the next work: LEF pins drawn in the SRAM cells, and pin access at the
+SRAM edge that keeps 40 nm to the neighbouring pin (for example an M4
+obstruction strip between the pins in a run-time copy of the SRAM LEF).
 
 Other notes of this run: the equivalence check rests 417 of its 15,011
 compare points (``u_quantizer.cmax_power`` among them) on 20,000 random
