@@ -65,3 +65,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_report_interval_cycles"
 max = 531
+
+# Top outline, 3:2 with the engines two by four, set at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 207500

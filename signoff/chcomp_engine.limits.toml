@@ -40,3 +40,8 @@ max = 4250
 [[goal]]
 figure = "bench_loop_cycles"
 max = 9
+
+# Engine outline at 53% utilization, set at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 20120
