@@ -30,6 +30,47 @@ define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -h
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# The SRAMs' M4 supply bars end 24 nm from their signal pins. A via pad on
+# such a bar end sits closer to the router's wire on the pin than the M4
+# line-end spacing allows, so the vias near any signal pin are taken out.
+# Every bar keeps its other vias to the M5 straps.
+set block [ord::get_db_block]
+set clearance [expr {round($sram_pin_clearance * [$block getDbUnitsPerMicron])}]
+set pin_zones {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set box [$iterm getBBox]
+      lappend pin_zones [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+}
+
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL" || [[[$sbox getBlockVia] getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      foreach zone $pin_zones {
+        lassign $zone x0 y0 x1 y1
+        if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed M4-M5 vias removed beside SRAM signal pins"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -37,6 +37,7 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 4.32
 set m6_offset 1.08
+set sram_pin_clearance 0.1
 set supply_pin_layer M6
 
 # scan
