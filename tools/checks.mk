@@ -52,3 +52,15 @@ flat-timing: flat-timing-self-test
 
 flat-timing-self-test:
 	$(FLAT_TIMING) --self-test --out $(CHECKS)/flat_timing_self_test
+
+# SRAM supply vias against the SRAMs' own bars, read by laypnr (scripts/check_sram_vias.tcl)
+# It stands in for the top's DRC inside the SRAM outlines, which sees these
+# vias without the memories' metal.
+ENGINE_ROUTED_ODB ?= $(BUILD)/chcomp_engine/final/chcomp_engine.odb
+
+.PHONY: sram-vias sram-vias-self-test
+sram-vias: sram-vias-self-test
+	ODB=$(ENGINE_ROUTED_ODB) $(TIMER) -exit scripts/check_sram_vias.tcl 2>&1 | grep -E 'sram-vias:|ERROR|Error'
+
+sram-vias-self-test:
+	ODB=$(ENGINE_ROUTED_ODB) SELF_TEST=1 $(TIMER) -exit scripts/check_sram_vias.tcl 2>&1 | grep -E 'sram-vias:|ERROR|Error'
