@@ -144,6 +144,25 @@ foreach pad $pads {
   }
 }
 
+# vias on each bar
+set fewest {}
+foreach sram $srams {
+  foreach shape [lindex $sram 2] {
+    set count 0
+    foreach pad $pads {
+      if {[lindex $pad 0] eq [lindex $shape 0] && [inside [lrange $pad 1 4] [lrange $shape 1 4]]} {
+        incr count
+      }
+    }
+    if {$fewest eq "" || $count < [lindex $fewest 0]} {
+      set fewest [list $count [lindex $sram 0] [lindex $shape 0]]
+    }
+  }
+}
+if {[lindex $fewest 0] == 0} {
+  error "sram-vias: a [lindex $fewest 2] bar of [lindex $fewest 1] has no via"
+}
+
 # each pad keeps the M4 spacing from every signal pin
 set spacing [expr {round($m4_spacing * $dbu)}]
 set crowded {}
@@ -177,4 +196,5 @@ if {$self_test} {
   error "sram-vias: $summary"
 } else {
   puts "sram-vias: pass, $summary"
+  puts "sram-vias: fewest vias on one bar: [lindex $fewest 0] ([lindex $fewest 2] of [lindex $fewest 1])"
 }
