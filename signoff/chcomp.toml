@@ -5,7 +5,7 @@ design = "design.json"
 
 [files]
 synth = "build/chcomp/synth/chcomp.v"
-def = "build/chcomp/route/chcomp.def"
+def = "build/chcomp/final/chcomp.def"
 gds = "build/chcomp/gds/chcomp.gds"
 
 [[mode]]

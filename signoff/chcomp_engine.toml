@@ -3,7 +3,7 @@ design = "designs/chcomp_engine.json"
 
 [files]
 synth = "build/chcomp_engine/synth/chcomp_engine.v"
-def = "build/chcomp_engine/route/chcomp_engine.def"
+def = "build/chcomp_engine/final/chcomp_engine.def"
 gds = "build/chcomp_engine/gds/chcomp_engine.gds"
 
 [[mode]]

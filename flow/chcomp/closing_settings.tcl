@@ -14,3 +14,10 @@ set hold_buffer_percent 30
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set antenna_margin 10
 set route_time_limit 3000
+
+# ECO after detailed route, every mode at each corner
+set eco_corners {slow fast}
+set eco_setup_margin 0
+set eco_hold_margin 5
+set eco_slew_margin 0
+set eco_cap_margin 0

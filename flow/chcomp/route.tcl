@@ -1,4 +1,4 @@
-# Top detailed route and fill
+# Top detailed route
 
 set start [clock milliseconds]
 source [file join [file dirname [info script]] settings.tcl]

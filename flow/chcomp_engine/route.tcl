@@ -1,4 +1,4 @@
-# Engine detailed route and fill
+# Engine detailed route
 
 set start [clock milliseconds]
 source [file join [file dirname [info script]] settings.tcl]

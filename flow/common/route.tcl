@@ -1,6 +1,5 @@
-# Detailed route, antenna check and fill, after a level has opened its
-# stage. The final database and DEF are written before extraction, which
-# would drop the router's patches.
+# Global and detailed route with antenna repair, after a level has opened
+# its stage. Fill comes after the ECO stage.
 
 set block [ord::get_db_block]
 
@@ -13,26 +12,10 @@ detailed_route -output_drc $out/drc.rpt -droute_time_limit $route_time_limit -ve
 check_antennas -report_file $out/antenna.rpt
 puts "route: detailed route after [elapsed $start] s"
 
-# fill
-filler_placement $fill_masters
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-
-detailed_route -check_only -output_drc $out/drc_final.rpt -verbose 0
-set channel [open $out/drc_final.rpt]
+set channel [open $out/drc.rpt]
 set count [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
 close $channel
-puts "route: $count router violations after fill"
+puts "route: $count router violations"
 
 write_db $out/$design.odb
-write_def $out/$design.def
-write_verilog $out/$design.v
-puts "route: written after [elapsed $start] s"
-
-# timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_corner_timing $out
-report_design_area
 puts "route: done in [elapsed $start] s"
