@@ -9,6 +9,8 @@ ENGINE_NETLIST ?= $(BUILD)/chcomp_engine/synth/chcomp_engine.v
 TOP_NETLIST ?= $(BUILD)/chcomp/synth/chcomp.v
 ENGINE_SDC := constraints/chcomp_engine.func.sdc
 TOP_SDC := constraints/chcomp.func.sdc
+ENGINE_MODE_SDCS := $(ENGINE_SDC) constraints/chcomp_engine.shift.sdc
+TOP_MODE_SDCS := $(TOP_SDC) constraints/chcomp.shift.sdc
 ENGINE_VIEWS := $(BUILD)/chcomp_engine/views
 LAYOUT_COMMON := $(addprefix flow/common/,kit.tcl picture.tcl report_timing.tcl scan.tcl)
 
@@ -70,6 +72,8 @@ layout-pictures: doc/images/chcomp_engine_placed.png doc/images/chcomp_placed.pn
 # after placement: each stage starts from a copy of the one before, so a new
 # placement elsewhere in build/ cannot change a run under way
 ROUTE_THREADS ?= 6
+# ECO_HOLD_MARGIN=PS on the command line overrides the ECO's hold margin
+ECO_ENV = MODE_SDCS="$(1)" $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 # $(call layout_step,LEVEL,STAGE,FROM,INPUTS,ENVIRONMENT,OUTPUTS)
 define layout_step
@@ -86,12 +90,16 @@ endef
 ENGINE_STAGES := $(BUILD)/chcomp_engine
 $(eval $(call layout_step,chcomp_engine,cts,$(ENGINE_STAGES)/place/chcomp_engine.odb,$(ENGINE_SDC),SDC=$(ENGINE_SDC),))
 $(eval $(call layout_step,chcomp_engine,grt,$(ENGINE_STAGES)/cts/chcomp_engine.odb,$(ENGINE_SDC),SDC=$(ENGINE_SDC) LAYOUT_THREADS=$(ROUTE_THREADS),))
-$(eval $(call layout_step,chcomp_engine,route,$(ENGINE_STAGES)/grt/chcomp_engine.odb,$(ENGINE_SDC),SDC=$(ENGINE_SDC) LAYOUT_THREADS=$(ROUTE_THREADS),$(ENGINE_STAGES)/route/chcomp_engine.def))
+$(eval $(call layout_step,chcomp_engine,route,$(ENGINE_STAGES)/grt/chcomp_engine.odb,$(ENGINE_SDC),SDC=$(ENGINE_SDC) LAYOUT_THREADS=$(ROUTE_THREADS),))
+$(eval $(call layout_step,chcomp_engine,eco,$(ENGINE_STAGES)/route/chcomp_engine.odb,$(ENGINE_MODE_SDCS),$(call ECO_ENV,$(ENGINE_MODE_SDCS)) LAYOUT_THREADS=$(ROUTE_THREADS),$(ENGINE_STAGES)/eco/changes.rpt))
+$(eval $(call layout_step,chcomp_engine,final,$(ENGINE_STAGES)/eco/chcomp_engine.odb,$(ENGINE_SDC),SDC=$(ENGINE_SDC) LAYOUT_THREADS=$(ROUTE_THREADS),$(ENGINE_STAGES)/final/chcomp_engine.def))
 
-.PHONY: cts-engine grt-engine route-engine gds-engine views-engine
+.PHONY: cts-engine grt-engine route-engine eco-engine final-engine gds-engine views-engine
 cts-engine: $(ENGINE_STAGES)/cts/chcomp_engine.odb
 grt-engine: $(ENGINE_STAGES)/grt/chcomp_engine.odb
 route-engine: $(ENGINE_STAGES)/route/chcomp_engine.odb
+eco-engine: $(ENGINE_STAGES)/eco/chcomp_engine.odb
+final-engine: $(ENGINE_STAGES)/final/chcomp_engine.odb
 
 # GDS by KLayout from the routed DEF and the kit's cell layouts. fakeram has
 # no layout and stays an empty cell.
@@ -100,7 +108,7 @@ STREAM_LEFS = $(addprefix $(KIT_PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef)
 STREAM_GDS = $(wildcard $(KIT_PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 
-$(ENGINE_STAGES)/gds/chcomp_engine.gds: $(ENGINE_STAGES)/route/chcomp_engine.def flow/common/stream.py
+$(ENGINE_STAGES)/gds/chcomp_engine.gds: $(ENGINE_STAGES)/final/chcomp_engine.def flow/common/stream.py
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$< -rd gds_out=$@ \
 	  -rd lyt=$(KIT_PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(STREAM_LEFS))" \
@@ -116,15 +124,15 @@ $(ENGINE_VIEW_SDC): $(ENGINE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(ENGINE_VIEWS)/chcomp_engine_routed.slow.lib $(ENGINE_VIEWS)/chcomp_engine_routed.lef &: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/corners.tcl flow/common/abstract.tcl
+$(ENGINE_VIEWS)/chcomp_engine_routed.slow.lib $(ENGINE_VIEWS)/chcomp_engine_routed.lef &: $(ENGINE_STAGES)/final/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/corners.tcl flow/common/abstract.tcl
 	$(call layout_env,chcomp_engine) CORNER=slow VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
 	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_slow.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_slow.log; exit 1; }
 
-$(ENGINE_VIEWS)/chcomp_engine_routed.fast.lib: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/corners.tcl
+$(ENGINE_VIEWS)/chcomp_engine_routed.fast.lib: $(ENGINE_STAGES)/final/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/corners.tcl
 	$(call layout_env,chcomp_engine) CORNER=fast VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
 	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_fast.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_fast.log; exit 1; }
 
-$(ENGINE_VIEWS)/chcomp_engine_routed.typical.lib: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/corners.tcl
+$(ENGINE_VIEWS)/chcomp_engine_routed.typical.lib: $(ENGINE_STAGES)/final/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/chcomp_engine/views.tcl flow/common/corners.tcl
 	$(call layout_env,chcomp_engine) CORNER=typical VIEWS_DIR=$(ENGINE_VIEWS) VIEW_SDC=$(ENGINE_VIEW_SDC) \
 	  $(LAYOUT) -exit flow/chcomp_engine/views.tcl > $(ENGINE_VIEWS)/views_typical.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_typical.log; exit 1; }
 
@@ -141,9 +149,9 @@ views-engine-placed: $(PLACED_VIEWS)
 gds-engine: $(ENGINE_STAGES)/gds/chcomp_engine.gds
 views-engine: $(ROUTED_VIEWS) $(ENGINE_VIEWS)/chcomp_engine_routed.typical.lib $(ENGINE_VIEWS)/chcomp_engine_routed.lef
 
-doc/images/chcomp_engine_routed.png: $(ENGINE_STAGES)/route/chcomp_engine.odb flow/common/routed_picture.tcl scripts/shrink_png.py
+doc/images/chcomp_engine_routed.png: $(ENGINE_STAGES)/final/chcomp_engine.odb flow/common/routed_picture.tcl scripts/shrink_png.py
 	mkdir -p $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM_DIR) DEF=$(ENGINE_STAGES)/route/chcomp_engine.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM_DIR) DEF=$(ENGINE_STAGES)/final/chcomp_engine.def \
 	  IMAGE=$(BUILD)/pictures/chcomp_engine_routed.png IMAGE_WIDTH=1600 $(PICTURE) -no_init -exit flow/common/routed_picture.tcl \
 	  > $(BUILD)/pictures/chcomp_engine_routed.log 2>&1
 	python3 scripts/shrink_png.py $(BUILD)/pictures/chcomp_engine_routed.png $@ 3
@@ -156,14 +164,18 @@ TOP_ROUTED_VIEWS := ENGINE_SLOW_LIB=$(ENGINE_VIEWS)/chcomp_engine_routed.slow.li
 TOP_STEP_INPUTS := $(TOP_SDC) flow/chcomp/open_stage.tcl $(ROUTED_VIEWS)
 $(eval $(call layout_step,chcomp,cts,$(TOP_STAGES)/place/chcomp.odb,$(TOP_STEP_INPUTS),SDC=$(TOP_SDC) $(TOP_ROUTED_VIEWS),))
 $(eval $(call layout_step,chcomp,grt,$(TOP_STAGES)/cts/chcomp.odb,$(TOP_STEP_INPUTS),SDC=$(TOP_SDC) $(TOP_ROUTED_VIEWS) LAYOUT_THREADS=$(ROUTE_THREADS),))
-$(eval $(call layout_step,chcomp,route,$(TOP_STAGES)/grt/chcomp.odb,$(TOP_STEP_INPUTS),SDC=$(TOP_SDC) $(TOP_ROUTED_VIEWS) LAYOUT_THREADS=$(ROUTE_THREADS),$(TOP_STAGES)/route/chcomp.def))
+$(eval $(call layout_step,chcomp,route,$(TOP_STAGES)/grt/chcomp.odb,$(TOP_STEP_INPUTS),SDC=$(TOP_SDC) $(TOP_ROUTED_VIEWS) LAYOUT_THREADS=$(ROUTE_THREADS),))
+$(eval $(call layout_step,chcomp,eco,$(TOP_STAGES)/route/chcomp.odb,$(TOP_STEP_INPUTS) $(TOP_MODE_SDCS),$(call ECO_ENV,$(TOP_MODE_SDCS)) $(TOP_ROUTED_VIEWS) LAYOUT_THREADS=$(ROUTE_THREADS),$(TOP_STAGES)/eco/changes.rpt))
+$(eval $(call layout_step,chcomp,final,$(TOP_STAGES)/eco/chcomp.odb,$(TOP_STEP_INPUTS),SDC=$(TOP_SDC) $(TOP_ROUTED_VIEWS) LAYOUT_THREADS=$(ROUTE_THREADS),$(TOP_STAGES)/final/chcomp.def))
 
-.PHONY: cts-top grt-top route-top
+.PHONY: cts-top grt-top route-top eco-top final-top
 cts-top: $(TOP_STAGES)/cts/chcomp.odb
 grt-top: $(TOP_STAGES)/grt/chcomp.odb
 route-top: $(TOP_STAGES)/route/chcomp.odb
+eco-top: $(TOP_STAGES)/eco/chcomp.odb
+final-top: $(TOP_STAGES)/final/chcomp.odb
 
-$(TOP_STAGES)/gds/chcomp.gds: $(TOP_STAGES)/route/chcomp.def $(ENGINE_STAGES)/gds/chcomp_engine.gds flow/common/stream.py
+$(TOP_STAGES)/gds/chcomp.gds: $(TOP_STAGES)/final/chcomp.def $(ENGINE_STAGES)/gds/chcomp_engine.gds flow/common/stream.py
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$< -rd gds_out=$@ \
 	  -rd lyt=$(KIT_PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(STREAM_LEFS) $(ENGINE_VIEWS)/chcomp_engine.lef)" \
@@ -176,7 +188,7 @@ gds-top: $(TOP_STAGES)/gds/chcomp.gds
 
 # top abstract, with the sensor corridor open
 TOP_VIEWS := $(BUILD)/chcomp/views
-$(TOP_VIEWS)/chcomp.lef: $(TOP_STAGES)/route/chcomp.odb flow/chcomp/views.tcl flow/common/abstract.tcl
+$(TOP_VIEWS)/chcomp.lef: $(TOP_STAGES)/final/chcomp.odb flow/chcomp/views.tcl flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	$(call layout_env,chcomp) VIEWS_DIR=$(TOP_VIEWS) $(LAYOUT) -exit flow/chcomp/views.tcl > $(TOP_VIEWS)/views.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/views.log; exit 1; }
@@ -185,9 +197,9 @@ $(TOP_VIEWS)/chcomp.lef: $(TOP_STAGES)/route/chcomp.odb flow/chcomp/views.tcl fl
 .PHONY: views-top
 views-top: $(TOP_VIEWS)/chcomp.lef
 
-doc/images/chcomp_routed.png: $(TOP_STAGES)/route/chcomp.odb flow/common/routed_picture.tcl scripts/shrink_png.py
+doc/images/chcomp_routed.png: $(TOP_STAGES)/final/chcomp.odb flow/common/routed_picture.tcl scripts/shrink_png.py
 	mkdir -p $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM_DIR) DEF=$(TOP_STAGES)/route/chcomp.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM_DIR) DEF=$(TOP_STAGES)/final/chcomp.def \
 	  EXTRA_LEF=$(ENGINE_VIEWS)/chcomp_engine.lef IMAGE=$(BUILD)/pictures/chcomp_routed.png IMAGE_WIDTH=2400 \
 	  $(PICTURE) -no_init -exit flow/common/routed_picture.tcl > $(BUILD)/pictures/chcomp_routed.log 2>&1
 	python3 scripts/shrink_png.py $(BUILD)/pictures/chcomp_routed.png $@ 4
@@ -203,12 +215,12 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/chcomp_engine/chcomp_engine.spef: $(ENGINE_STAGES)/route/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/common/handoff.tcl
+$(HANDOFF)/chcomp_engine/chcomp_engine.spef: $(ENGINE_STAGES)/final/chcomp_engine.odb $(ENGINE_VIEW_SDC) flow/common/handoff.tcl
 	@mkdir -p $(@D)
 	$(call layout_env,chcomp_engine) LEVEL=chcomp_engine CORNER=slow HANDOFF_DIR=$(@D) VIEW_SDC=$(ENGINE_VIEW_SDC) \
 	  $(LAYOUT) -exit flow/common/handoff.tcl > $(@D)/handoff.log 2>&1 || { tail -20 $(@D)/handoff.log; exit 1; }
 
-$(HANDOFF)/chcomp/chcomp.%.lib: $(TOP_STAGES)/route/chcomp.odb $(TOP_VIEW_SDC) flow/common/handoff.tcl $(ENGINE_VIEWS)/chcomp_engine_routed.%.lib
+$(HANDOFF)/chcomp/chcomp.%.lib: $(TOP_STAGES)/final/chcomp.odb $(TOP_VIEW_SDC) flow/common/handoff.tcl $(ENGINE_VIEWS)/chcomp_engine_routed.%.lib
 	@mkdir -p $(@D)
 	$(call layout_env,chcomp) LEVEL=chcomp CORNER=$* HANDOFF_DIR=$(@D) VIEW_SDC=$(TOP_VIEW_SDC) TIMING_MODEL=1 \
 	  BLOCK_LIB=$(ENGINE_VIEWS)/chcomp_engine_routed.$*.lib \
@@ -220,6 +232,5 @@ views: views-engine gds-engine views-top gds-top $(HANDOFF)/chcomp_engine/chcomp
 	cp $(ENGINE_STAGES)/gds/chcomp_engine.gds $(HANDOFF)/chcomp_engine/
 	cp $(ENGINE_VIEWS)/chcomp_engine_routed.lef $(HANDOFF)/chcomp_engine/chcomp_engine.lef
 	for corner in $(HANDOFF_CORNERS); do cp $(ENGINE_VIEWS)/chcomp_engine_routed.$$corner.lib $(HANDOFF)/chcomp_engine/chcomp_engine.$$corner.lib; done
-	cp constraints/chcomp_engine.func.sdc constraints/chcomp_engine.shift.sdc $(HANDOFF)/chcomp_engine/
-	cp $(TOP_STAGES)/gds/chcomp.gds $(TOP_VIEWS)/chcomp.lef constraints/chcomp.func.sdc constraints/chcomp.shift.sdc $(HANDOFF)/chcomp/
+	cp $(TOP_STAGES)/gds/chcomp.gds $(TOP_VIEWS)/chcomp.lef $(HANDOFF)/chcomp/
 	ls -l $(HANDOFF)/chcomp_engine $(HANDOFF)/chcomp
