@@ -78,7 +78,7 @@ check-bumps: $(BUILD)/chcomp/pdn/chcomp.odb
 # The engine runs first, since the top's levels check reads its run. Every
 # step runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_SCRIPTS ?= check-withdrawn check-floorplan check-bumps checks flat-timing keepout-power
+SIGNOFF_SCRIPTS ?= check-withdrawn check-floorplan check-floorplan-lef check-bumps sram-vias checks flat-timing keepout-power check-handoff check-withdrawn-handoff
 .PHONY: signoff signoff-sram-drop
 signoff:
 	$(MAKE) synth views
@@ -102,12 +102,22 @@ KEEPOUT_POWER := python3 scripts/keepout_power.py --top-def $(TOP_SIGNOFF_RUN)/l
   --engine-power $(ENGINE_SIGNOFF_RUN)/power/instances.tsv --lef $(KIT_PLATFORM_DIR)/lef \
   --macro-power signoff/chcomp_engine.limits.toml
 
+# KEEPOUT_COMPARE_RUNS names other sign-off runs of the top, whose maps must
+# stay within the hottest area's fraction of this one
+KEEPOUT_COMPARE_RUNS ?=
+
 .PHONY: keepout-power keepout-power-self-test
 keepout-power: keepout-power-self-test
-	$(KEEPOUT_POWER) --out $(BUILD)/vscripts/keepout_power
+	$(KEEPOUT_POWER) $(addprefix --compare ,$(KEEPOUT_COMPARE_RUNS)) --out $(BUILD)/vscripts/keepout_power
 
 keepout-power-self-test:
 	$(KEEPOUT_POWER) --self-test --out $(BUILD)/vscripts/keepout_power_self_test
+
+# the top's abstract against the sensor's hand-off, once the top is routed
+.PHONY: check-floorplan-lef
+check-floorplan-lef: $(TOP_VIEWS)/chcomp.lef
+	python3 scripts/check_floorplan.py --self-test
+	python3 scripts/check_floorplan.py --build $(BUILD) --kit $(KIT_PLATFORM_DIR) --level chcomp --top-lef $<
 
 # continuous integration
 # The engine is placed in a make of its own first, so that the top is synthesized against its view.

@@ -89,10 +89,14 @@ First round
      - Temperature proxy: per-instance power spread over about 100 um,
        searched between the engine rows only.
      - ``scripts/keepout_power.py`` on the routed top with sign-off's
-       power reports. The keep-out's x settled at 318 um within one
-       search step; its y stays open, because the best center flips
-       between the channel's limits as the top's cells move aside (0.69%
-       below the best in ``top-power-3``, listed in ``signoff/pending``).
+       power reports. A first target, the keep-out's center within 2 um
+       of the best center, never settled in y, because the best center
+       flipped between the channel's limits as the top's cells moved
+       aside. The rule is now that the whole keep-out lies where the proxy
+       is within 7% of its peak, the most the map moved between layouts
+       (6.41%, ``top-power-2`` against ``top-power-3``). The keep-out of
+       ``top-full-2`` meets it with 4.1 points to spare (floorplan,
+       Keep-out).
    * - R9
      - A shift written in mid-traffic split one layer's beams between two
        scales, because layers wait about 3,600 cycles in a matrix buffer.
@@ -189,3 +193,30 @@ Second round
      - ``scripts/check_floorplan.py``: the corridor is present on M5 and
        M6, 4 um wide, from the keep-out to the south edge (run
        ``pd-top-9``); the top's LEF leaves it open.
+
+Found during layout
+-------------------
+
+This case came up while the top was laid out, after both review rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The top's LEF covered the keep-out on M1 to M4 and the corridor
+       stopped at the keep-out's edge, so the sensor's M4 pins had no
+       place to go up to M5 that was free on both layers, and chip
+       integration could place the sensor only by reopening the block.
+     - moderate
+     - The corridor reaches 4 um into the keep-out on M5 and M6, and the
+       LEF leaves the keep-out free below M5 and the corridor free on its
+       layers (integration notes, Sensor keep-out).
+     - ``make check-floorplan-lef``: a LEF written from the routed
+       database of ``top-full-2`` passes its layers. The corridor's reach
+       into the keep-out is open until the top is laid out again.

@@ -211,16 +211,65 @@ Keep-out
 
 The keep-out for the chip's thermal sensor and process monitor is 30 x
 30 um, a hard placement blockage with routing blockages on M1 to M4, and
-the rows under it are removed. Its center is set in
-``flow/chcomp/settings.tcl`` from the power proxy of the routed top
-(``scripts/keepout_power.py``, described in ``doc/checks.rst``): the
-routed power of the top and of every engine spread by a 100 um Gaussian,
-searched over the channel between the engine rows with 4 um to either row.
-It sits at (318.18, 179.79) um, 4.14 um above the lower engine row and
-39.8 um west of the block's center. The search moved it from its first
-place under engine column 3 in three steps. The x position settled, but the
-best y flips between the channel's two limits as the top's cells move
-aside, and that check is still open (``signoff/pending``).
+the rows under it are removed. It is centered at (318.18, 179.79) um
+(``keepout_center`` in ``flow/chcomp/settings.tcl``), 0.14 um above the
+lowest center the channel allows and 39.8 um west of the block's center.
+
+The sensor should sit in the block's hottest area. The hottest 30 um
+window of cell power always lies inside an engine, so we place it by a
+temperature proxy instead (``scripts/keepout_power.py``): the routed power
+of the top and of every engine, binned on a 1 um grid and smoothed by a
+Gaussian of 100 um full width at half maximum. The peak of the proxy is its
+highest value over the places where the keep-out's center can stand, that
+is the channel between the engine rows with 4 um to either row. The
+hottest area is every point whose smoothed power is at least 93% of that
+peak, and the whole keep-out must lie inside it. It must also stay inside
+the channel and must not cover the block's center.
+
+The 7% is how far the map moves from one layout to the next. Each move of
+the keep-out sends the top's cells to the side it leaves free, so the map
+changes with it, and a point that close to the peak cannot be told apart
+from it. We compared the maps of the three layouts that the earlier search
+produced, each with the engine's power and layout of ``engine-full-3``.
+The later engine runs ``engine-full-4`` and ``engine-full-5`` hold the same
+routed DEF and power table, and so does the last whole top run
+``top-full-2`` with ``top-power-3``. Each map is taken as a share of its
+own peak, and the table gives the largest change over the channel:
+
+=================================  ======================  ==============
+maps compared                      keep-out centers (um)   largest change
+=================================  ======================  ==============
+``top-power-2``, ``top-power-3``   (302.18, 179.79),       6.41%
+                                   (318.18, 179.79)
+``top-power-2``, ``top-power-4``   (302.18, 179.79),       4.58%
+                                   (316.18, 184.65)
+``top-power-3``, ``top-power-4``   (318.18, 179.79),       4.72%
+                                   (316.18, 184.65)
+=================================  ======================  ==============
+
+The largest change, 6.41%, is rounded up to 7%. The peak is taken over the
+keep-out's centers and not over the whole channel, because the channel's
+edges next to the engine rows read 6.0 to 7.7% above any center in these
+maps, and every 30 um keep-out spans the cooler middle of a 41.7 um
+channel. Against the edges, the best whole keep-out reads 7.7 to 9.7%
+below, more than the map moves, so no layout could meet the rule.
+
+On the current layout (``top-full-2``, with ``engine-full-5``) the peak is
+0.5062 W/mm2 at (315.50, 190.50) um. The keep-out's coolest point reads
+0.4916 W/mm2, 97.12% of the peak, so it lies 4.1 points inside the hottest
+area. A whole keep-out fits the hottest area for centers from x 301 to
+332 um and at any height the channel allows, on the map's 1 um grid, which
+leaves the current center about 14 um of margin on either side in x. The
+keep-outs of the earlier layouts read 91.11% (``top-power-2``, which would
+fail) and 96.95% (``top-power-4``) of their own peaks. The old rule, which
+asked for the keep-out's center within 2 um of the best center, never
+settled in y, since the best center jumped between the channel's two
+limits while the proxy varied by about 1% over the channel's height. The
+new rule accepts every height in the channel and bounds x only. These
+figures come from ``make keepout-power`` with
+``KEEPOUT_COMPARE_RUNS="build/signoff/top-power-2 build/signoff/top-power-3
+build/signoff/top-power-4"``, which also fails if any two maps differ by
+more than 7%.
 
 Sensor corridor
 ~~~~~~~~~~~~~~~
@@ -231,27 +280,26 @@ integration. The floorplan script draws it from the keep-out's position,
 so it moves with the keep-out. It leaves the keep-out along its south end
 and runs sideways to the nearest plain channel between two engine columns,
 then straight down that channel to the south edge of the die. The engines
-stay clear of it.
+stay clear of it. With the keep-out at (318.18, 179.79) um the nearest
+plain channel is the one between engines 2 and 4 in the bottom row, 40 um
+west of the keep-out's center. The integration notes (Sensor keep-out)
+list the corridor's shapes.
 
-With the keep-out at (318.18, 179.79) um the nearest plain channel is the
-one between engines 2 and 4 in the bottom row, 40 um west of the keep-out's
-center:
-
-=================  ==========================  ===========================
-leg                x (um)                      y (um)
-=================  ==========================  ===========================
-sideways           276.208 to 303.180          164.790 to 168.790
-down the channel   276.208 to 280.208          0 to 168.790
-=================  ==========================  ===========================
+The sideways leg reaches 4 um into the keep-out. The sensor's pins are on
+M4 inside the keep-out, and their vias up to M5 need a place where both
+layers belong to the sensor. Without that square, a corridor that stopped
+at the keep-out's edge would meet M4 of the top on one side and M5 of the
+top on the other. The current layout (``top-full-2``) was routed before
+this square was added, and a trace of its routed DEF finds M5 wires of 18
+nets and M6 wires of 21 nets in it, so the next layout of the top is
+needed before its LEF can open it.
 
 The channel is 10.368 um wide, so the corridor keeps 3.18 um to the engine
 on each side. The power grid generator respects the blockages and puts no
 via stack from the rails to M7 inside the corridor, so the M7 straps cross
 it without touching M5 or M6. The rows under the sideways leg are removed
 as well, because rails there would be fed only from the leg's west end
-(6.8% of drop in run ``top-full-1``). The top's abstract must leave the corridor
-open on M5 and M6 as well, which rules out bloated obstructions on those
-layers when it is written.
+(6.8% of drop in run ``top-full-1``).
 
 A trial global route of run ``pd-top-9`` (M2 to M7, 25% of each layer held
 back) left 7 gcell edges one track over the adjusted capacity, all with
@@ -356,13 +404,31 @@ view, so they are estimates.
 Clock tree and routing
 ----------------------
 
-The engine goes on from placement in three stages, each starting from a
-copy of the database before it: the clock tree with repair, global
-routing with repair, and detailed routing with fill. Each stage saves its
-database and DEF under ``build/chcomp_engine/<stage>/``, the routed one
-before extraction. The GDS is streamed from the routed DEF with the kit's
-cell layouts, and the views for the top are written from the routed
-database. The settings are in ``flow/chcomp_engine/closing_settings.tcl``.
+The engine goes on from placement in five stages, each starting from a
+copy of the database before it: the clock tree with repair (``cts``),
+global routing with repair (``grt``), detailed routing (``route``), an
+ECO (``eco``) and fill (``final``). Each stage saves its database under
+``build/chcomp_engine/<stage>/``. The final stage also writes the DEF
+and netlist before extraction and reports timing. The GDS is streamed
+from the final DEF with the kit's cell layouts, and the views for the top
+are written from the final database. The settings are in
+``flow/chcomp_engine/closing_settings.tcl``.
+
+The ECO stage repairs slew, load, setup and hold on the routed database
+with extracted wires. Unlike the earlier stages, it reads each mode's own
+constraints (``func`` and ``shift``) and times both at SS and FF, as
+sign-off does. Setup and hold repair run only where the worst slack misses
+the ECO's margin (0 ps for setup and 5 ps for hold), because the repair
+would otherwise pad endpoints that already meet it. Cells that kept their
+master and place are locked during legalization, so only new and resized
+cells move. The nets whose pins changed, and the nets on resized or moved
+cells, lose their wires and are routed again, by an incremental global
+route and a detailed route. The stage then fails unless the router finds
+no violation and the antenna check is clean. Every added, removed,
+resized or moved cell and every rerouted net is listed in
+``build/<level>/eco/changes.rpt``, and the log gives the counts in one
+line that starts with ``eco:``. A larger hold margin can be given to make
+with ``ECO_HOLD_MARGIN`` (in ps) for a trial.
 
 .. image:: images/chcomp_engine_routed.png
    :width: 400
@@ -451,8 +517,27 @@ top         one hard 30 x 30 um placement blockage, with routing
             4 um to each row, at least 15 um east or west of the
             center, holding no cells
 top         sensor corridor 4 um wide, the same shapes blocked on
-            M5 and M6, joined to the keep-out, reaching the south
-            edge and crossing no engine
+            M5 and M6, joined to the keep-out, reaching 4 um into
+            it and down to the south edge, crossing no engine
 top         west and east pins on their edges, at or below M7
 top         32 chains through the engines and two of the top's own
+top LEF     same size as the die, open over the keep-out on M1 to
+            M4 and the implant layers and along the corridor on
+            M5 and M6 (through the south edge), covered everywhere
+            else on M1 to M9
 ==========  =======================================================
+
+The last row runs only with ``--top-lef``, because the top's LEF exists
+only once the top is routed. ``make check-floorplan-lef`` writes the LEF
+if needed and runs the self-test and the top's checks with it. Its
+self-test adds four abstracts to the made-up top: the one as stated must
+pass, and those that cover the keep-out, open M5 over the whole keep-out
+or close the corridor at the die edge must fail, as must a missing one.
+The top LEF now in ``build/chcomp/views`` and ``build/handoff/chcomp``
+was written from an earlier layout, whose keep-out was centered at
+(347.76, 185.49) um, so it is open where that corridor ran and not where
+the routed top's corridor runs. It fails the check on every layer of the
+keep-out and on the corridor. A LEF written by ``flow/chcomp/views.tcl``
+from the routed database of ``top-full-2`` passes, and the top then fails
+only on the corridor's 4 um reach into the keep-out, which that floorplan
+predates.

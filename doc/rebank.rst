@@ -6,9 +6,15 @@ memory release withdraws that shape, so each bank is now two
 ``fakeram_256x64`` macros split by width: half L holds beams 0 to 3 and half
 H beams 4 to 7, at the same address. The depth stays 256, the read latency
 stays one cycle (two with the wrapper's register), and the 128-bit word the
-pursuit reads is the two halves side by side. The build removes the
-withdrawn shape from the kit's macro list (``scripts/trim_kit.sh``), and
-``scripts/check_withdrawn.sh`` fails on any netlist or LEF that names it.
+pursuit reads is the two halves side by side. The build copies the kit
+without the withdrawn shape's files and leaves it out of the kit's macro
+list (``scripts/trim_kit.tcl``, run by ``make kit``).
+``scripts/check_withdrawn.tcl`` fails on any netlist, LEF or DEF that names
+the shape, also gzipped, and on any file named after it.
+``make check-withdrawn`` runs it on everything under ``build/``, and
+``make check-withdrawn-handoff`` on the netlists and LEFs of the hand-off
+views, where it must also reject a copy of the engine's netlist with its
+SRAMs renamed to the withdrawn shape. Both run in ``make signoff``.
 
 Comparison
 ----------

@@ -248,6 +248,91 @@ synthesized one. Both stay within the planned sizes of the sign-off limits
 (58,000 cells an engine and 20,000 at the top, each with the check's
 margin of 1.5 times).
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The current synthesis gives 44,860 standard cells an engine and 22,264 at
+the top, beside an engine's six SRAMs and the top's eight engines (synthesis
+netlists ``build/chcomp_engine/synth/chcomp_engine.v`` and
+``build/chcomp/synth/chcomp.v``). The netlists are flat and only registers
+keep their unit's name, so every other cell is counted with the unit whose
+registers or SRAMs it feeds, the nearest first, and logic that feeds only
+output ports with the unit that drives it. Logic shared by two units goes to
+one of them, which can move some 300 cells between the small rows.
+
+=========================================  ======  ==========
+engine unit                                cells   flip-flops
+=========================================  ======  ==========
+transform (``u_transform``)                26,078  4,279
+pursuit (``u_pursuit``)                    11,650  1,866
+result (``u_result``)                      4,096   1,073
+residual bank wrappers (``g_bank``)        1,098   260
+engine control (``u_control``)             1,002   333
+ingest (``u_ingest``)                      694     196
+matrix buffer wrappers (``g_matrix``)      242     66
+total                                      44,860  8,073
+=========================================  ======  ==========
+
+The transform's two lanes hold 25,045 of its cells. In both lanes together,
+the first two FFT stages take 14,756 (``u_stage0`` and ``u_stage1``, with
+their complex multipliers and delay lines), the pre-rotation 3,495
+(``u_rotate``) and the last two stages 4,524. Pursuit's two lanes hold
+7,301 cells, and its history and coefficient registers most of the rest.
+
+=========================================  ======  ==========
+top unit                                   cells   flip-flops
+=========================================  ======  ==========
+quantizer (``u_quantizer``)                10,818  1,424
+ingest stages (``g_bus``, four)            3,964   1,096
+result merge (``u_result_merge``)          2,613   839
+report format (``u_report_format``)        1,913   532
+ingest dispatch (``u_ingest_dispatch``)    1,205   321
+status bridge (``u_status_bridge``)        1,005   197
+order FIFO (``u_order_fifo``)              387     88
+APB registers (``u_apb_regs``)             286     73
+configuration fetch (``u_config_fetch``)   64      20
+reset synchronizers                        6       4
+a tie cell and two port buffers            3       0
+total                                      22,264  4,594
+=========================================  ======  ==========
+
+Layout then adds cells and replaces a few. The table counts them in the
+routed databases (route stage, ``build/chcomp_engine/route`` and
+``build/chcomp/route``, from which the hand-off views were made) by
+instance name against the synthesis netlists. Fill cells (297,046 in an
+engine and 1,235,599 at the top) are left out.
+
+=========================================  ======  ======
+cells                                      engine  top
+=========================================  ======  ======
+synthesized cells kept                     44,564  22,157
+logic remapped by repair                   197     125
+port buffers                               209     276
+repair buffers and inverters               1,461   2,527
+scan-enable buffer tree                    352     200
+tap cells                                  2,514   14,556
+clock tree buffers                         209     213
+hold buffers                               3,838   1,961
+tie cells                                  1       0
+total                                      53,345  42,015
+=========================================  ======  ======
+
+Repair removed 296 synthesized cells of an engine and 107 of the top.
+Placement puts in the taps, the scan-enable tree and the first
+repair buffers, and the clock tree and hold buffers come after it. Most hold
+buffers (2,770 of 3,838 in an engine and 1,427 of 1,961 at the top) sit on
+shift paths into scan inputs, which layout times with ``scan_en`` free. The
+top's taps stand every 25 um in every row of its core, also in the channels
+around the engines, so they are three quarters of what layout adds there.
+
+The first estimate was 29,000 cells an engine and 10,000 at the top, about
+242,000 in all. The current synthesis gives 8 x 44,860 + 22,264 = 381,144
+cells, 1.57 times the estimate, and the routed databases 8 x 53,345 +
+42,015 = 468,775, 1.94 times. The transform alone nearly fills the
+estimate for a whole engine, and the quantizer alone exceeds the one for
+the top. Layout adds another 19% to an engine, mostly hold buffers, and
+89% to the top, mostly taps.
+
 Clocks and resets
 -----------------
 
@@ -348,17 +433,23 @@ and APB at the east. The other channels are plain and at most 12 um wide.
 
 A 30 x 30 um keep-out in the middle channel holds the chip's thermal sensor
 and process monitor. It is a hard placement blockage with routing blocked
-on M1 to M4. It lies between the engine rows, off the block's center, at
-the position of highest temperature by a proxy: the per-instance power of
-the routed top and engines, spread over about 100 um, searched over
-positions between the rows. Until that run exists it stands under engine
-column 3 from the west. A corridor 4 um wide on M5 and M6 leads from the
+on M1 to M4. It lies between the engine rows, off the block's center, and
+wholly inside the hottest area of a temperature proxy: the per-instance
+power of the routed top and engines, spread over about 100 um. The hottest
+area is where the proxy comes within a fixed fraction of its peak over the
+keep-out's possible centers. The fraction is set by how much the proxy
+moves from one layout to the next, because each layout moves the top's
+cells around the keep-out, and a rule finer than that shift cannot
+settle. The floorplan document (Keep-out) derives the fraction from the
+routed layouts. A corridor 4 um wide on M5 and M6 leads from the
 keep-out along its south side to the nearest plain channel between engine
 columns, and down that channel to the south die edge, for the sensor's
-signals. It is blocked to the top's router and left open in the
-top's LEF, so chip integration can route there. The corridor is sized for
-eight signals at the M5 and M6 pitch with shielding; the count is to be
-confirmed at chip integration.
+signals. It reaches 4 um into the keep-out, where the sensor's M4 pins
+can go up to M5. It is blocked to the top's router, and the top's LEF
+leaves it and the keep-out below M5 open, so chip integration can place
+the sensor and route there (integration notes, Sensor keep-out). The
+corridor is sized for eight signals at the M5 and M6 pitch with
+shielding; the count is to be confirmed at chip integration.
 
 Ingest, ``clk``, ``rst_n`` and the scan inputs are on the west edge; the
 report, APB, ``pclk``, ``presetn`` and the scan outputs on the east edge.

@@ -10,13 +10,15 @@ import subprocess
 import sys
 import tempfile
 
+from layout_files import LayoutError, read_def, read_lef_macro, read_lef_sizes, uncovered, area
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ROTATED = {"W", "E", "FW", "FE"}
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 THROUGH = ("BUF", "HB", "INV")
 
 
-class Failure(Exception):
+class Failure(LayoutError):
     pass
 
 
@@ -39,87 +41,6 @@ def read_settings(path):
         name, _, value = line.partition("\t")
         settings[name] = value
     return settings
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = (float(words[1]), float(words[3]))
-                    name = None
-    return sizes
-
-
-def parse_def(text):
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": []}
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    die = re.search(r"^DIEAREA ((?:\( -?\d+ -?\d+ \) ?)+);", text, re.M)
-    if not units or not die:
-        raise Failure("DEF has no UNITS or DIEAREA")
-    scale = 1.0 / int(units.group(1))
-    points = [(int(x) * scale, int(y) * scale) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", die.group(1))]
-    design["die_points"] = points
-    xs = [p[0] for p in points]
-    ys = [p[1] for p in points]
-    design["die"] = (min(xs), min(ys), max(xs), max(ys))
-
-    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        site, x, y, _, count, rows, step_x, step_y = match.groups()
-        design["rows"].append((int(x) * scale, int(y) * scale, int(count) * int(step_x) * scale))
-
-    section = lambda name: re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
-    components = section("COMPONENTS")
-    if not components:
-        raise Failure("DEF has no COMPONENTS")
-    for statement in components.group(1).split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
-        if match:
-            name, master, status, x, y, orient = match.groups()
-            design["components"][name] = {"master": master, "x": int(x) * scale, "y": int(y) * scale,
-                                          "orient": orient, "status": status}
-        elif statement.strip():
-            word = statement.split()
-            raise Failure(f"component {word[1] if len(word) > 1 else statement.strip()} is not placed")
-
-    pins = section("PINS")
-    for statement in (pins.group(1).split(";") if pins else []):
-        name = re.search(r"-\s+(\S+)", statement)
-        if not name:
-            continue
-        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
-        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
-        special = "+ SPECIAL" in statement
-        if special:
-            continue
-        if not layer or not place:
-            raise Failure(f"pin {name.group(1)} has no layer or place")
-        design["pins"][name.group(1)] = {"layer": layer.group(1), "x": int(place.group(1)) * scale,
-                                         "y": int(place.group(2)) * scale}
-
-    blockages = section("BLOCKAGES")
-    for statement in (blockages.group(1).split(";") if blockages else []):
-        match = re.search(r"-\s+(LAYER (\S+)|PLACEMENT)(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement, re.S)
-        if match:
-            kind = match.group(2) or "PLACEMENT"
-            options = match.group(3)
-            box = tuple(int(v) * scale for v in match.groups()[3:])
-            design["blockages"].append({"kind": kind, "box": box, "soft": "+ SOFT" in options,
-                                        "partial": "+ PARTIAL" in options})
-
-    nets = section("NETS")
-    if not nets:
-        raise Failure("DEF has no NETS")
-    for statement in nets.group(1).split(";"):
-        name = re.match(r"\s*-\s+(\S+)", statement)
-        if name:
-            design["nets"][name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
-    return design
 
 
 # geometry and chains
@@ -316,12 +237,61 @@ def check_corridor(design, settings, keepout, engines, report):
                 queue.append(other)
     report.check(bool(reached) and len(reached) == len(boxes),
                  f"sensor corridor: {len(reached)} of {len(boxes)} shapes joined to the keep-out")
+    inside = [(min(box[2], keepout[2]) - max(box[0], keepout[0]), min(box[3], keepout[3]) - max(box[1], keepout[1]))
+              for box in boxes]
+    report.check(any(min(overlap) >= width - 0.01 for overlap in inside),
+                 f"sensor corridor reaches {width:.1f} um into the keep-out for the sensor's vias")
     die_y0 = design["die"][1]
     report.check(any(abs(box[1] - die_y0) < 0.001 for box in reached), "sensor corridor reaches the south die edge")
     crossed = [name for name, engine in engines.items() for box in boxes
                if min(box[2], engine[2]) - max(box[0], engine[0]) > 0.001
                and min(box[3], engine[3]) - max(box[1], engine[1]) > 0.001]
     report.check(not crossed, f"sensor corridor crosses {len(crossed)} engines")
+
+
+def sensor_areas(design, settings):
+    """The keep-out, the routing layers blocked over it and the corridor's shapes, from the DEF's blockages."""
+    size = float(settings["keepout_size"])
+    placement = [b["box"] for b in design["blockages"] if b["kind"] == "PLACEMENT" and not b["soft"]
+                 and not b["partial"] and abs(b["box"][2] - b["box"][0] - size) < 0.01
+                 and abs(b["box"][3] - b["box"][1] - size) < 0.01]
+    if len(placement) != 1:
+        raise Failure(f"keep-out: {len(placement)} hard {size:.0f} um placement blockages, expected one")
+    keepout = placement[0]
+    layers = sorted({b["kind"] for b in design["blockages"] if b["box"] == keepout and b["kind"] != "PLACEMENT"})
+    corridor = [b["box"] for b in design["blockages"] if b["kind"] == settings["corridor_layers"].split()[0]]
+    return keepout, layers, corridor
+
+
+def check_abstract(path, design, settings, report):
+    """The top's LEF against the sensor's hand-off: open over the keep-out below M5 and along the corridor,
+    and covered everywhere else in the die."""
+    if not os.path.exists(path):
+        raise Failure(f"top abstract {path} is missing")
+    macro = read_lef_macro(path, settings["design"])
+    x0, y0, x1, y1 = design["die"]
+    report.check(all(abs(a - b) < 0.001 for a, b in zip(macro["size"], (x1 - x0, y1 - y0))),
+                 f"top abstract {macro['size'][0]:.3f} x {macro['size'][1]:.3f} um, the size of the die")
+    keepout, keepout_layers, corridor = sensor_areas(design, settings)
+    corridor_layers = settings["corridor_layers"].split()
+    mouths = [(a, y0 - 1.0, c, d) if abs(b - y0) < 0.001 else (a, b, c, d) for a, b, c, d in corridor]
+    obstructions = macro["obstructions"]
+    metals = [f"M{number}" for number in range(1, layer_number(settings["supply_pin_layer"]) + 1)]
+    for layer in sorted(set(metals) | set(obstructions), key=lambda name: (name[0] != "M", len(name), name)):
+        rects = obstructions.get(layer, [])
+        below = not layer.startswith("M") or layer in keepout_layers
+        wanted = ([keepout] if below else []) + (mouths if layer in corridor_layers else [])
+        covered = [area([box]) - area(uncovered(box, rects)) for box in wanted]
+        free = area(uncovered(design["die"], rects))
+        stated = area([design["die"]]) - area(uncovered(design["die"], wanted))
+        if any(value > 1e-4 for value in covered):
+            report.fail(f"top abstract {layer}: {sum(covered):.3f} um2 of obstruction over the "
+                        f"{'keep-out' if below else 'corridor'}")
+        elif free - stated > 1e-3:
+            report.fail(f"top abstract {layer}: {free - stated:.3f} um2 open beyond the keep-out and corridor")
+        else:
+            open_on = " and ".join(name for name, on in (("keep-out", below), ("corridor", layer in corridor_layers)) if on)
+            report.check(bool(rects), f"top abstract {layer}: covered, {open_on or 'nothing'} open")
 
 
 def check_top(design, sizes, settings, report):
@@ -367,23 +337,22 @@ def check_top(design, sizes, settings, report):
     # keep-out
     size = float(settings["keepout_size"])
     clearance = float(settings["keepout_clearance"])
-    placement = [b for b in design["blockages"] if b["kind"] == "PLACEMENT" and not b["soft"] and not b["partial"]
-                 and abs(b["box"][2] - b["box"][0] - size) < 0.01 and abs(b["box"][3] - b["box"][1] - size) < 0.01]
-    if len(placement) != 1:
-        report.fail(f"keep-out: {len(placement)} hard {size:.0f} um placement blockages, expected one")
+    try:
+        keepout, blocked, _ = sensor_areas(design, settings)
+    except Failure as error:
+        report.fail(str(error))
     else:
-        bx0, by0, bx1, by1 = placement[0]["box"]
+        bx0, by0, bx1, by1 = keepout
         inside = by0 - channel_low >= clearance and channel_high - by1 >= clearance and bx0 >= x0 and bx1 <= x1
         report.check(inside, f"keep-out ({bx0:.2f}, {by0:.2f}) to ({bx1:.2f}, {by1:.2f}) inside the middle channel with {clearance:.0f} um clearance")
         off = abs((bx0 + bx1) / 2 - (x0 + x1) / 2) >= size / 2
         report.check(off, "keep-out is off the block's center")
         for layer in ("M1", "M2", "M3", "M4"):
-            covered = any(b["kind"] == layer and b["box"] == placement[0]["box"] for b in design["blockages"])
-            report.check(covered, f"keep-out routing blockage on {layer}")
+            report.check(layer in blocked, f"keep-out routing blockage on {layer}")
         cells = [n for n, c in design["components"].items()
                  if c["master"] not in (engine,) and bx0 < c["x"] < bx1 and by0 < c["y"] < by1]
         report.check(not cells, f"keep-out holds {len(cells)} cells")
-        check_corridor(design, settings, placement[0]["box"], boxes, report)
+        check_corridor(design, settings, keepout, boxes, report)
 
     # pins
     for name, pin in design["pins"].items():
@@ -430,14 +399,15 @@ class Report:
             print(f"FAIL: {text}")
 
 
-def run_level(level, def_path, lefs, settings_path, report):
+def run_level(level, def_path, lefs, settings_path, report, abstract=None):
     if not os.path.exists(def_path):
         raise Failure(f"{def_path} is missing")
-    with open(def_path) as handle:
-        design = parse_def(handle.read())
+    design = read_def(def_path)
     sizes = read_lef_sizes(lefs)
     settings = read_settings(settings_path)
     (check_engine if level == "chcomp_engine" else check_top)(design, sizes, settings, report)
+    if abstract:
+        check_abstract(abstract, design, settings, report)
 
 
 # self-test on small made-up floorplans
@@ -496,7 +466,7 @@ set scan_chains 4
 
 
 def top_def(aspect=1.5, keepout_y=None, no_keepout=False, gap=10.0, west_report=False, chain_33=True,
-            corridor_layers=("M5", "M6"), corridor_width=4.0, corridor_bottom=0.0, corridor_end=250.0):
+            corridor_layers=("M5", "M6"), corridor_width=4.0, corridor_bottom=0.0, corridor_end=254.0):
     um = lambda v: int(round(v * 1000))
     width = 4 * 100 + 3 * gap + 10
     height = width / aspect
@@ -546,7 +516,26 @@ def top_def(aspect=1.5, keepout_y=None, no_keepout=False, gap=10.0, west_report=
     return "\n".join(lines) + "\n"
 
 
-TOP_SETTINGS = """set engine_master chcomp_engine
+def top_lef(keepout_open=True, keepout_m5_open=False, mouth_open=True):
+    width, height = 440.0, 440.0 / 1.5
+    keepout = (250.0, round(height / 2 - 15, 3), 280.0, round(height / 2 + 15, 3))
+    legs = [(218.0, -1.0 if mouth_open else 0.0, 222.0, keepout[1] + 4), (218.0, keepout[1], 254.0, keepout[1] + 4)]
+    lines = ["VERSION 5.8 ;", "MACRO chcomp", "  CLASS BLOCK ;", f"  SIZE {width} BY {height:.4f} ;",
+             "  PIN report_data[0]", "    PORT", "      LAYER M4 ;", f"        RECT {width - 0.1} 140 {width} 140.1 ;",
+             "    END", "  END report_data[0]", "  OBS"]
+    for layer in ["LVTN"] + [f"M{number}" for number in range(1, 10)]:
+        areas = [keepout] if keepout_open and layer in ("LVTN", "M1", "M2", "M3", "M4") else []
+        areas += legs if layer in ("M5", "M6") else []
+        areas += [keepout] if keepout_m5_open and layer == "M5" else []
+        lines.append(f"    LAYER {layer} ;")
+        lines += [f"     RECT {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f} ;"
+                  for x0, y0, x1, y1 in uncovered((0.0, -0.027, width, height + 0.027), areas)]
+    lines += ["  END", "END chcomp", "END LIBRARY"]
+    return "\n".join(lines) + "\n"
+
+
+TOP_SETTINGS = """set design chcomp
+set engine_master chcomp_engine
 set plain_channel_max 12.0
 set middle_channel_min 38.0
 set keepout_size 30.0
@@ -559,6 +548,7 @@ set west_pins {ingest_* clk rst_n scan_en test_mode scan_in*}
 set east_pins {report_* apb_* pclk presetn scan_out*}
 set scan_chains 34
 set engine_chains 4
+set supply_pin_layer M9
 """
 
 
@@ -574,14 +564,20 @@ def self_test():
         with open(top_settings, "w") as handle:
             handle.write(TOP_SETTINGS)
 
-        def outcome(level, text, settings):
+        def outcome(level, text, settings, abstract_text=None):
             path = os.path.join(folder, "case.def")
             with open(path, "w") as handle:
                 handle.write(text)
+            abstract = os.path.join(folder, "chcomp.lef") if abstract_text is not None else None
+            if abstract_text:
+                with open(abstract, "w") as handle:
+                    handle.write(abstract_text)
+            elif abstract and os.path.exists(abstract):
+                os.remove(abstract)
             report = Report(quiet=True)
             try:
-                run_level(level, path, [lef], settings, report)
-            except Failure as error:
+                run_level(level, path, [lef], settings, report, abstract)
+            except LayoutError as error:
                 return False, str(error)
             return report.failures == 0, "; ".join(report.messages)
 
@@ -600,6 +596,7 @@ def self_test():
             ("top with a 3 um corridor", "chcomp", top_def(corridor_width=3.0), top_settings, False),
             ("top with the corridor short of the die edge", "chcomp", top_def(corridor_bottom=2.0), top_settings, False),
             ("top with the corridor short of the keep-out", "chcomp", top_def(corridor_end=248.0), top_settings, False),
+            ("top with the corridor ending at the keep-out's edge", "chcomp", top_def(corridor_end=250.0), top_settings, False),
             ("top with 14 um channels", "chcomp", top_def(gap=14.0), top_settings, False),
             ("top with a report pin on the west edge", "chcomp", top_def(west_report=True), top_settings, False),
             ("top with a chain cut short", "chcomp", top_def(chain_33=False), top_settings, False),
@@ -609,10 +606,19 @@ def self_test():
             run_level("chcomp_engine", os.path.join(folder, "missing.def"), [lef], engine_settings, Report(quiet=True))
             print("self-test: engine without a DEF: pass (WRONG)")
             wrong += 1
-        except Failure as error:
+        except LayoutError as error:
             print(f"self-test: engine without a DEF: fail, {error} (as expected)")
-        for title, level, text, settings, expected in cases:
-            passed, why = outcome(level, text, settings)
+        cases += [
+            ("top abstract as stated", "chcomp", top_def(), top_settings, True, top_lef()),
+            ("top abstract covering the keep-out", "chcomp", top_def(), top_settings, False, top_lef(keepout_open=False)),
+            ("top abstract open on M5 over the keep-out", "chcomp", top_def(), top_settings, False,
+             top_lef(keepout_m5_open=True)),
+            ("top abstract closed at the corridor's mouth", "chcomp", top_def(), top_settings, False,
+             top_lef(mouth_open=False)),
+            ("top abstract missing", "chcomp", top_def(), top_settings, False, ""),
+        ]
+        for title, level, text, settings, expected, *abstract in cases:
+            passed, why = outcome(level, text, settings, *abstract)
             verdict = "pass" if passed else f"fail, {why}"
             ok = passed == expected
             wrong += 0 if ok else 1
@@ -626,6 +632,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--kit", default=os.path.join(ROOT, "build", "kit", "asap7"))
     parser.add_argument("--level", choices=["chcomp_engine", "chcomp"], action="append")
+    parser.add_argument("--top-lef", help="the top's abstract, held to the sensor's hand-off with the top's floorplan")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
@@ -645,9 +652,12 @@ def main():
         try:
             if level == "chcomp" and not os.path.exists(engine_lef):
                 raise Failure(f"{engine_lef} is missing")
-            run_level(level, def_path, lefs, os.path.join(ROOT, "flow", level, "settings.tcl"), report)
-        except (Failure, OSError, KeyError, ValueError) as error:
+            run_level(level, def_path, lefs, os.path.join(ROOT, "flow", level, "settings.tcl"), report,
+                      args.top_lef if level == "chcomp" else None)
+        except (LayoutError, OSError, KeyError, ValueError) as error:
             report.fail(f"{level}: {error}")
+    if args.top_lef and "chcomp" not in (args.level or ["chcomp"]):
+        report.fail(f"the top abstract {args.top_lef} is checked only with the level chcomp")
     print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({report.failures} failures)")
     return 1 if report.failures else 0
 

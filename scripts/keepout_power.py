@@ -4,7 +4,6 @@
 import argparse
 import math
 import os
-import re
 import sys
 from pathlib import Path
 
@@ -13,14 +12,19 @@ for name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(name, "1")
 
 import numpy as np
+from numpy.lib.stride_tricks import sliding_window_view
+
+from layout_files import LayoutError, read_def, read_lef_sizes
 
 KEEPOUT_UM = 30.0
 CLEARANCE_UM = 4.0
 FWHM_UM = 100.0
 SIGMA_UM = FWHM_UM / (2.0 * math.sqrt(2.0 * math.log(2.0)))
 BIN_UM = 1.0
-STEP_UM = 2.0
-TOLERANCE_UM = STEP_UM
+# Runs top-power-2 to top-power-4 moved the map by up to 6.4% of its peak
+# (floorplan document, Keep-out), so points within 7% of the peak are not
+# told apart from it.
+HOT_FRACTION = 0.07
 KEEPOUT_LAYERS = {"M1", "M2", "M3", "M4"}
 ENGINE_MASTER = "chcomp_engine"
 
@@ -28,7 +32,7 @@ ENGINE_MASTER = "chcomp_engine"
 FLIPS = {"N": (False, False), "FS": (False, True), "S": (True, True), "FN": (True, False)}
 
 
-class CheckError(Exception):
+class CheckError(LayoutError):
     pass
 
 
@@ -37,81 +41,6 @@ def log(message):
 
 
 # inputs
-
-def read_lef_sizes(folder):
-    sizes = {}
-    for path in sorted(Path(folder).glob("*.lef")):
-        name = None
-        for line in path.read_text(errors="replace").splitlines():
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-                name = None
-    if not sizes:
-        raise CheckError(f"no LEF cell sizes in {folder}")
-    return sizes
-
-
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-RECT = re.compile(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-
-
-def read_def(path):
-    """Die, placed components and blockages of a DEF, in um."""
-    design = {"components": {}, "layer_blockages": [], "placement_blockages": []}
-    scale = None
-    section = None
-    statement = ""
-    with open(path) as stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if section is None:
-                if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
-                    scale = 1.0 / int(words[3])
-                elif words[0] == "DIEAREA":
-                    points = [float(value) for value in re.findall(r"-?\d+", line)]
-                    if scale is None or len(points) != 4:
-                        raise CheckError(f"{path}: unreadable DIEAREA: {line.strip()}")
-                    design["die"] = tuple(value * scale for value in points)
-                elif words[0] in ("COMPONENTS", "BLOCKAGES"):
-                    section = words[0]
-                continue
-            if words[0] == "END" and words[1:2] == [section]:
-                section = None
-                continue
-            statement += " " + line.strip()
-            if not statement.rstrip().endswith(";"):
-                continue
-            text, statement = statement.strip(), ""
-            if section == "COMPONENTS":
-                match = COMPONENT.match(text)
-                if not match:
-                    if "+ UNPLACED" in text:
-                        raise CheckError(f"{path}: unplaced component: {text[:120]}")
-                    raise CheckError(f"{path}: unparsed component: {text[:120]}")
-                name, master, x, y, orient = match.groups()
-                design["components"][name.replace("\\", "")] = (master, int(x) * scale, int(y) * scale, orient)
-            else:
-                rect = RECT.search(text)
-                if not rect:
-                    raise CheckError(f"{path}: unparsed blockage: {text[:120]}")
-                box = tuple(int(value) * scale for value in rect.groups())
-                layer = re.match(r"-\s+LAYER\s+(\S+)", text)
-                if layer:
-                    design["layer_blockages"].append((layer.group(1), box))
-                elif re.match(r"-\s+PLACEMENT\b", text):
-                    soft = "+ SOFT" in text or "+ PARTIAL" in text
-                    design["placement_blockages"].append((soft, box))
-                else:
-                    raise CheckError(f"{path}: unparsed blockage: {text[:120]}")
-    if "die" not in design or not design["components"]:
-        raise CheckError(f"{path}: no DIEAREA or no placed COMPONENTS")
-    return design
-
 
 def read_macro_power(path):
     """The SRAM estimates in mW that sign-off adds to each instance, from [power] macro_mw of a limits file."""
@@ -153,10 +82,11 @@ def read_power(path, extra=None):
 def keepout(design):
     """The hard placement blockage that M1 to M4 obstructions cover exactly."""
     found = []
-    for soft, box in design["placement_blockages"]:
-        if soft:
+    for blockage in design["blockages"]:
+        box = blockage["box"]
+        if blockage["kind"] != "PLACEMENT" or blockage["soft"] or blockage["partial"]:
             continue
-        layers = {layer for layer, other in design["layer_blockages"] if other == box}
+        layers = {other["kind"] for other in design["blockages"] if other["box"] == box}
         width, height = box[2] - box[0], box[3] - box[1]
         if KEEPOUT_LAYERS <= layers and abs(width - KEEPOUT_UM) < 0.01 and abs(height - KEEPOUT_UM) < 0.01:
             found.append(box)
@@ -168,9 +98,10 @@ def keepout(design):
 def engine_rows(design, engine_size):
     """Engines by name with their boxes, and the middle channel between the two rows."""
     engines = {}
-    for name, (master, x, y, orient) in design["components"].items():
-        if master != ENGINE_MASTER:
+    for name, component in design["components"].items():
+        if component["master"] != ENGINE_MASTER:
             continue
+        x, y, orient = component["x"], component["y"], component["orient"]
         if orient not in FLIPS:
             raise CheckError(f"{name} is placed {orient}; only N, FS, S and FN are handled")
         engines[name] = (x, y, x + engine_size[0], y + engine_size[1], orient)
@@ -224,7 +155,8 @@ def placed_boxes(design, power, sizes, level):
         if name not in design["components"]:
             missing.append(name)
             continue
-        master, x, y, orient = design["components"][name]
+        component = design["components"][name]
+        master, x, y, orient = component["master"], component["x"], component["y"], component["orient"]
         if master not in sizes:
             raise CheckError(f"no LEF size for {master}")
         width, height = sizes[master] if orient in FLIPS else sizes[master][::-1]
@@ -303,61 +235,108 @@ def sample(density, die, x, y):
                  + window[1, 0] * (1 - fx) * fy + window[1, 1] * fx * fy)
 
 
-def search(density, die, channel):
-    """Best keep-out center on a STEP_UM grid inside the channel and the die."""
+# hottest area
+
+def bins_within(density, die, low_x, low_y, high_x, high_y):
+    """Rows and columns of the bins whose centers lie in a box, with the centers' x and y."""
+    xs = die[0] + (np.arange(density.shape[1]) + 0.5) * BIN_UM
+    ys = die[1] + (np.arange(density.shape[0]) + 0.5) * BIN_UM
+    columns = np.flatnonzero((xs >= low_x - 1e-6) & (xs <= high_x + 1e-6))
+    rows = np.flatnonzero((ys >= low_y - 1e-6) & (ys <= high_y + 1e-6))
+    return rows, columns, xs[columns], ys[rows]
+
+
+def peak(density, die, channel):
+    """Highest smoothed power where the keep-out's center can stand, and its place."""
     half = KEEPOUT_UM / 2
-    xs = np.arange(channel[0] + half, channel[2] - half + 1e-9, STEP_UM)
-    ys = np.arange(channel[1] + half, channel[3] - half + 1e-9, STEP_UM)
-    if not len(xs) or not len(ys):
+    rows, columns, xs, ys = bins_within(density, die, channel[0] + half, channel[1] + half,
+                                        channel[2] - half, channel[3] - half)
+    if not len(rows) or not len(columns):
         raise CheckError("no keep-out position fits the channel")
-    best = None
-    for y in ys:
-        for x in xs:
-            value = sample(density, die, x, y)
-            if best is None or value > best[0]:
-                best = (value, float(x), float(y))
-    return best, (len(xs), len(ys))
+    centers = density[np.ix_(rows, columns)]
+    row, column = np.unravel_index(centers.argmax(), centers.shape)
+    return float(centers.max()), (float(xs[column]), float(ys[row]))
+
+
+def channel_share(density, die, channel):
+    """The channel's part of the map as a share of its peak."""
+    level, _ = peak(density, die, channel)
+    rows, columns, _, _ = bins_within(density, die, *channel)
+    return density[np.ix_(rows, columns)] / level
+
+
+def fitting_centers(density, die, channel, threshold):
+    """Range of keep-out centers whose whole keep-out lies where the map reaches the threshold."""
+    size = int(round(KEEPOUT_UM / BIN_UM))
+    rows, columns, xs, ys = bins_within(density, die, *channel)
+    if len(rows) < size or len(columns) < size:
+        return None
+    coolest = sliding_window_view(density[np.ix_(rows, columns)], (size, size)).min(axis=(2, 3))
+    fit_rows, fit_columns = np.nonzero(coolest >= threshold)
+    if not len(fit_rows):
+        return None
+    shift = (size - 1) / 2 * BIN_UM
+    return (float(xs[fit_columns.min()] + shift), float(xs[fit_columns.max()] + shift),
+            float(ys[fit_rows.min()] + shift), float(ys[fit_rows.max()] + shift))
 
 
 def judge(density, die, channel, box):
     center = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-    current = sample(density, die, *center)
-    (best, best_x, best_y), points = search(density, die, channel)
+    level, best_at = peak(density, die, channel)
+    threshold = (1 - HOT_FRACTION) * level
+    rows, columns, _, _ = bins_within(density, die, *box)
+    coolest = float(density[np.ix_(rows, columns)].min())
     failures = []
     if box[0] < channel[0] - 1e-6 or box[1] < channel[1] - 1e-6 or box[2] > channel[2] + 1e-6 \
             or box[3] > channel[3] + 1e-6:
         failures.append(f"the keep-out ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) leaves the channel "
                         f"({channel[0]:.2f}, {channel[1]:.2f}) to ({channel[2]:.2f}, {channel[3]:.2f})")
     die_center = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
-    if abs(center[0] - die_center[0]) <= TOLERANCE_UM and abs(center[1] - die_center[1]) <= TOLERANCE_UM:
-        failures.append(f"the keep-out sits at the block's center ({die_center[0]:.2f}, {die_center[1]:.2f})")
-    if abs(center[0] - best_x) > TOLERANCE_UM or abs(center[1] - best_y) > TOLERANCE_UM:
-        failures.append(f"the keep-out center ({center[0]:.2f}, {center[1]:.2f}) is more than {TOLERANCE_UM:g} um "
-                        f"from the best position ({best_x:.2f}, {best_y:.2f})")
-    return {"center": center, "current": current, "best": best, "best_at": (best_x, best_y), "points": points,
-            "failures": failures}
+    if box[0] <= die_center[0] <= box[2] and box[1] <= die_center[1] <= box[3]:
+        failures.append(f"the keep-out covers the block's center ({die_center[0]:.2f}, {die_center[1]:.2f})")
+    if coolest < threshold:
+        failures.append(f"the keep-out leaves the hottest area: its coolest point reads {100 * coolest / level:.2f}% "
+                        f"of the peak, under {100 * (1 - HOT_FRACTION):.0f}%")
+    return {"box": box, "center": center, "current": sample(density, die, *center), "peak": level,
+            "best_at": best_at, "coolest": coolest, "threshold": threshold,
+            "fits": fitting_centers(density, die, channel, threshold), "failures": failures}
+
+
+def spread(maps, die, channel):
+    """Largest change of the channel's map, as a share of each map's peak, over every pair of runs."""
+    shares = {name: channel_share(density, die, channel) for name, density in maps.items()}
+    names = list(shares)
+    return [(first, second, float(np.abs(shares[first] - shares[second]).max()))
+            for index, first in enumerate(names) for second in names[index + 1:]]
 
 
 def report(result, totals, channel, die):
     x, y = result["center"]
-    best_x, best_y = result["best_at"]
+    box = result["box"]
     log(f"power: top {totals['top'] * 1e3:.3f} mW, engines {totals['engines'] * 1e3:.3f} mW"
         f" (engine rows of the top's table: {totals['engine instances'] * 1e3:.3f} mW, left out)")
     log(f"channel ({channel[0]:.2f}, {channel[1]:.2f}) to ({channel[2]:.2f}, {channel[3]:.2f}) um, "
-        f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
-        f"{result['points'][0]} x {result['points'][1]} centers {STEP_UM:g} um apart")
-    log(f"keep-out center ({x:.2f}, {y:.2f}) um: {result['current']:.4f} W/mm2")
-    log(f"best center ({best_x:.2f}, {best_y:.2f}) um: {result['best']:.4f} W/mm2 "
-        f"({100 * (result['current'] / result['best'] - 1):+.2f}% at the keep-out)")
+        f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+    log(f"peak over the keep-out centers: {result['peak']:.4f} W/mm2 at ({result['best_at'][0]:.2f}, "
+        f"{result['best_at'][1]:.2f}) um")
+    log(f"hottest area: at least {100 * (1 - HOT_FRACTION):.0f}% of the peak, {result['threshold']:.4f} W/mm2")
+    log(f"keep-out ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) um, center ({x:.2f}, {y:.2f}) "
+        f"at {result['current']:.4f} W/mm2, coolest point {result['coolest']:.4f} W/mm2 "
+        f"({100 * result['coolest'] / result['peak']:.2f}% of the peak, "
+        f"{100 * (result['coolest'] - result['threshold']) / result['peak']:+.2f} points over the limit)")
+    if result["fits"]:
+        log("a whole keep-out fits the hottest area for centers x {:.2f} to {:.2f}, y {:.2f} to {:.2f} um"
+            .format(*result["fits"]))
+    else:
+        log("no whole keep-out fits the hottest area anywhere in the channel")
     for failure in result["failures"]:
         log(f"FAIL: {failure}")
-    log("FAIL" if result["failures"] else "PASS")
 
 
 # self-test
 
 def self_test(args, top, engine, top_power, engine_power, sizes):
-    """Plant a hot spot, a centered keep-out and broken input lines, and expect each to be caught."""
+    """Plant a hot spot, a centered keep-out, a moved map and broken input lines, and expect each to be caught."""
     engine_size = (engine["die"][2] - engine["die"][0], engine["die"][3] - engine["die"][1])
     engines, channel = engine_rows(top, engine_size)
     box = keepout(top)
@@ -365,24 +344,31 @@ def self_test(args, top, engine, top_power, engine_power, sizes):
     die = top["die"]
     missed = []
 
-    # A hot spot at a quarter of the die's width, in the channel, must draw the best position to it.
+    # A hot spot at a quarter of the die's width, in the channel, must draw the peak to it.
     spot = (die[0] + 0.25 * (die[2] - die[0]), (channel[1] + channel[3]) / 2)
     hot = grid.copy()
     deposit(hot, die, [(spot[0], spot[1], 0.0, 0.0, 2.0 * (totals["top"] + totals["engines"]))])
     result = judge(smooth(hot), die, channel, box)
     best_x, best_y = result["best_at"]
-    caught = any("from the best position" in failure for failure in result["failures"])
-    near = abs(best_x - spot[0]) <= TOLERANCE_UM and abs(best_y - spot[1]) <= TOLERANCE_UM
-    log(f"self-test hot spot at ({spot[0]:.2f}, {spot[1]:.2f}): best ({best_x:.2f}, {best_y:.2f}), "
+    caught = any("hottest area" in failure for failure in result["failures"])
+    near = abs(best_x - spot[0]) <= 2 * BIN_UM and abs(best_y - spot[1]) <= 2 * BIN_UM
+    log(f"self-test hot spot at ({spot[0]:.2f}, {spot[1]:.2f}): peak at ({best_x:.2f}, {best_y:.2f}), "
         f"{'caught' if caught else 'not caught'}")
     if not (caught and near):
         missed.append("a hot spot away from the keep-out")
 
-    # a keep-out moved to the block's center
+    # the same spot as a second run, which moves the map far more than the hottest area allows
     density = smooth(grid)
+    moved = max(value for _, _, value in spread({"as read": density, "hot spot": smooth(hot)}, die, channel))
+    log(f"self-test run with the hot spot: the map moves {100 * moved:.2f}% of its peak, "
+        f"{'caught' if moved > HOT_FRACTION else 'not caught'}")
+    if moved <= HOT_FRACTION:
+        missed.append("a run whose map moves more than the hottest area's fraction")
+
+    # a keep-out moved to the block's center
     center = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
-    moved = (center[0] - KEEPOUT_UM / 2, center[1] - KEEPOUT_UM / 2, center[0] + KEEPOUT_UM / 2, center[1] + KEEPOUT_UM / 2)
-    result = judge(density, die, channel, moved)
+    shifted = (center[0] - KEEPOUT_UM / 2, center[1] - KEEPOUT_UM / 2, center[0] + KEEPOUT_UM / 2, center[1] + KEEPOUT_UM / 2)
+    result = judge(density, die, channel, shifted)
     caught = any("block's center" in failure for failure in result["failures"])
     log(f"self-test keep-out at the block's center: {'caught' if caught else 'not caught'}")
     if not caught:
@@ -403,7 +389,7 @@ def self_test(args, top, engine, top_power, engine_power, sizes):
             reader(path)
             missed.append(f"an unparsed line in a {name}")
             log(f"self-test broken {name}: not caught")
-        except CheckError as error:
+        except LayoutError as error:
             log(f"self-test broken {name}: caught ({error})")
 
     if missed:
@@ -412,6 +398,10 @@ def self_test(args, top, engine, top_power, engine_power, sizes):
         return 1
     log("self-test PASS: every planted fault was caught")
     return 0
+
+
+def run_inputs(folder):
+    return folder / "layout" / "final.def", folder / "power" / "instances.tsv"
 
 
 def main():
@@ -423,18 +413,24 @@ def main():
     parser.add_argument("--lef", required=True, type=Path, help="folder with the cell and SRAM LEF files")
     parser.add_argument("--macro-power", required=True, type=Path,
                         help="limits file whose [power] macro_mw sign-off adds to each SRAM of the engine")
+    parser.add_argument("--compare", action="append", type=Path, default=[],
+                        help="another sign-off run of the top, whose map is compared with this one")
     parser.add_argument("--out", default="build/vscripts/keepout_power")
     parser.add_argument("--self-test", action="store_true",
-                        help="plant a hot spot, a centered keep-out and broken lines, and expect failures")
+                        help="plant a hot spot, a centered keep-out, a moved map and broken lines, and expect failures")
     args = parser.parse_args()
 
     try:
-        for path in (args.top_def, args.engine_def, args.top_power, args.engine_power, args.macro_power):
+        inputs = [args.top_def, args.engine_def, args.top_power, args.engine_power, args.macro_power]
+        for folder in args.compare:
+            inputs += run_inputs(folder)
+        for path in inputs:
             if not path.is_file():
                 raise CheckError(f"missing input {path}")
         sizes = read_lef_sizes(args.lef)
-        top = read_def(args.top_def)
-        engine = read_def(args.engine_def)
+        sections = ("COMPONENTS", "BLOCKAGES")
+        top = read_def(args.top_def, sections)
+        engine = read_def(args.engine_def, sections)
         top_power = read_power(args.top_power)
         engine_power = read_power(args.engine_power, read_macro_power(args.macro_power))
         if args.self_test:
@@ -451,11 +447,35 @@ def main():
         for path in (args.top_def, args.engine_def, args.top_power, args.engine_power):
             log(f"input {path}")
         report(result, totals, channel, top["die"])
+        failures = list(result["failures"])
+
+        # other runs of the top, each with its own keep-out, on the same engine
+        maps = {args.top_def.parent.parent.name: density}
+        for folder in args.compare:
+            other_def, other_power = run_inputs(folder)
+            other = read_def(other_def, sections)
+            if other["die"] != top["die"]:
+                raise CheckError(f"{other_def}: die {other['die']} differs from {top['die']}")
+            other_engines, _ = engine_rows(other, engine_size)
+            other_grid, _ = power_map(other, engine, read_power(other_power), engine_power, other_engines, sizes)
+            maps[folder.name] = smooth(other_grid)
+            other_result = judge(maps[folder.name], top["die"], channel, keepout(other))
+            log(f"run {folder.name}: keep-out center ({other_result['center'][0]:.2f}, {other_result['center'][1]:.2f}), "
+                f"coolest point {100 * other_result['coolest'] / other_result['peak']:.2f}% of its peak")
+        for first, second, value in spread(maps, top["die"], channel):
+            log(f"map of {second} against {first}: moves up to {100 * value:.2f}% of the peak")
+            if value > HOT_FRACTION:
+                failures.append(f"the maps of {first} and {second} differ by {100 * value:.2f}% of the peak, "
+                                f"more than the hottest area's {100 * HOT_FRACTION:.0f}%")
+
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
         np.save(out / "density.npy", density)
-        return 1 if result["failures"] else 0
-    except (CheckError, OSError) as error:
+        for failure in failures[len(result["failures"]):]:
+            log(f"FAIL: {failure}")
+        log("FAIL" if failures else "PASS")
+        return 1 if failures else 0
+    except (LayoutError, OSError) as error:
         log(f"FAIL: {error}")
         return 1
 

@@ -106,7 +106,9 @@ puts [format "floorplan: keep-out %.1f x %.1f um centered at (%.2f, %.2f)" $keep
 # Sensor corridor on M5 and M6: from the keep-out's south end along its side
 # to the nearest plain channel between engine columns, then down that channel
 # to the south edge. The blockages keep the top's router out, and the top's
-# abstract must leave the area open for chip integration.
+# abstract leaves the area open for chip integration. The corridor reaches one
+# corridor width into the keep-out, because the sensor's M4 pins need a place
+# where both M4 and M5 are free for their vias.
 lassign $box keep_x1 keep_y1 keep_x2 keep_y2
 set corridor [expr {int(round($corridor_width * $dbu))}]
 set best {}
@@ -122,11 +124,11 @@ set lane_x1 [expr {[lindex $best 1] - $corridor / 2}]
 set lane_x2 [expr {$lane_x1 + $corridor}]
 set leg_y2 [expr {$keep_y1 + $corridor}]
 if {$lane_x2 <= $keep_x1} {
-  set corridor_boxes [list [list $lane_x1 0 $lane_x2 $leg_y2] [list $lane_x1 $keep_y1 $keep_x1 $leg_y2]]
+  set corridor_boxes [list [list $lane_x1 0 $lane_x2 $leg_y2] [list $lane_x1 $keep_y1 [expr {$keep_x1 + $corridor}] $leg_y2]]
 } elseif {$lane_x1 >= $keep_x2} {
-  set corridor_boxes [list [list $lane_x1 0 $lane_x2 $leg_y2] [list $keep_x2 $keep_y1 $lane_x2 $leg_y2]]
+  set corridor_boxes [list [list $lane_x1 0 $lane_x2 $leg_y2] [list [expr {$keep_x2 - $corridor}] $keep_y1 $lane_x2 $leg_y2]]
 } else {
-  set corridor_boxes [list [list $lane_x1 0 $lane_x2 $keep_y1]]
+  set corridor_boxes [list [list $lane_x1 0 $lane_x2 $leg_y2]]
 }
 foreach layer $corridor_layers {
   foreach rect $corridor_boxes {

@@ -14,8 +14,8 @@ set grid_y 0.27
 set tap_distance 25
 set row_halo 1.08
 set keepout_size 30.0
-# keep-out center, the best place by the power proxy of the routed top
-# (scripts/keepout_power.py)
+# keep-out center, inside the hottest area of the power proxy of the routed
+# top (scripts/keepout_power.py)
 set keepout_center {318.18 179.79}
 set keepout_clearance 4.0
 set corridor_width 4.0

@@ -11,13 +11,8 @@ set corner $::env(CORNER)
 set out $::env(VIEWS_DIR)
 file mkdir $out
 
-foreach lib [dict get [dict create slow $ss_libs typical $tt_libs fast $ff_libs] $corner] {
-  read_liberty $lib
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
+read_view_corner $corner
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "${design}_routed"}]
 read_db $::env(BUILD_DIR)/$stage/$design.odb
 
@@ -28,14 +23,14 @@ read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 # A placed database has no wires yet, so its views rest on estimated ones.
-if {$stage eq "route"} {
+if {$stage eq "final"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
   estimate_parasitics -placement
 }
 
 write_timing_model -library_name ${name}_$corner $out/$name.$corner.lib
-if {$corner eq "slow" && $stage eq "route"} {
+if {$corner eq "slow" && $stage eq "final"} {
   write_abstract_lef -bloat_occupied_layers $out/${design}_routed.lef
   open_pin_windows $out/${design}_routed.lef $pin_layer $pin_window_layer
 }

@@ -17,6 +17,13 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 
+# One corner's cells and the SRAMs, for a session that writes views of that corner
+proc read_view_corner {corner} {
+  foreach lib [concat [dict get [dict create slow $::ss_libs typical $::tt_libs fast $::ff_libs] $corner] $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
 # Both corners in one session, for repair. Views are written one corner a session.
 # The SRAMs have one typical view, and a library name is read only once, so
 # each corner gets a renamed copy of it in dir.
