@@ -119,6 +119,11 @@ check-floorplan-lef: $(TOP_VIEWS)/chcomp.lef
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py --build $(BUILD) --kit $(KIT_PLATFORM_DIR) --level chcomp --top-lef $<
 
+# bounded check that every transform starts with its own layer's shift
+.PHONY: formal-shift
+formal-shift:
+	cd tb/formal && sby -f -d $(abspath $(BUILD))/formal/shift_check shift_check.sby
+
 # continuous integration
 # The engine is placed in a make of its own first, so that the top is synthesized against its view.
 CI_CHECKS ?= lock,design,bench,coverage,mutants

@@ -109,6 +109,88 @@ passes. ``LAYER_MAX`` can therefore be at most
 counter that starts in the wrong cycle reads a gap that is too short and
 breaks this bound.
 
+Clock gates
+-----------
+
+Every unit with an idle phase has its own clock gate (see Clock gates in the
+specification's Test section), and a gate that never closes changes power,
+not any output. The bench therefore watches the gated clocks themselves. The
+file ``tb/gate_check.sv`` binds a small checker into every clock gate cell
+(``ICGx1_ASAP7_75t_L``), which finds its unit from its instance path. A bind
+reaches inside the design, which sign-off's design rules forbid in the main
+bench, so the checkers come with a second bench: the same ``chcomp_tb`` with
+that file added, listed as ``[[extra_bench]]`` in both sign-off
+configurations with the same twelve runs. Sign-off's mutant and coverage
+checks run it beside the main bench. The main bench compiles without it and
+prints ``clock gates: no checker bound``.
+
+The bench calls the core quiet once no layer is offered or outstanding,
+``rst_n`` has been high for more than 8 edges, and both have held for 32
+cycles. By then every engine has sent its last result word and the quantizer
+has emptied. The APB side is quiet two ``pclk`` cycles after ``apb_sel``
+falls. A domain counts as in reset once its pin has been low for 8 edges,
+which covers the synchronizer and the engines' own reset register. The
+checkers then require:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - gate
+     - rule
+   * - control, transform, pursuit, result, matrix and bank SRAMs,
+       quantizer
+     - no gated edge while the core is quiet
+   * - ingest
+     - a gated edge in every quiet cycle, since its gate stays open while a
+       matrix buffer is free and waits for a beat
+   * - register file (``pclk``)
+     - no gated edge while the APB side is quiet, and one in every write
+       access
+   * - every gate
+     - a gated edge in every cycle of a reset of its domain, because the
+       reset opens the gate
+
+At the end of a run the bench also adds up the gated edges of each kind of
+unit over all engines and holds them to what the reported layers need. Each
+count follows from the accesses and steps that the specification gives for
+one layer, and layers lost in a core reset only add to it.
+
+================  ===========  ==============================================
+unit              per layer    from
+================  ===========  ==============================================
+ingest            256          64 beats, at most one every fourth cycle
+transform         512          one half word written a cycle
+pursuit           4,088        eight passes of 511 cycles
+control           64           64 coefficient writes
+result            34           34 result words
+matrix SRAMs      896          256 sample writes, 512 transform reads, 64
+                               coefficient writes and 64 reads
+bank SRAMs        7,680        512 transform writes, both halves read in 8
+                               passes and written in 6, 256 words each
+quantizer         34           34 result words
+register file     1 a write    each APB write
+================  ===========  ==============================================
+
+The checkers print their counts at the end of each run. In the clean runs
+of the second bench in sign-off run ``mutants-cg-1`` they found 8 gates of
+each engine unit, 16 matrix and 32 bank SRAM gates, one quantizer and one
+register file gate, with none left over, also in the flattened engine that
+the mutant check simulates. In the workload run the counts per layer came
+to about 574 for the transform, 4,162 for pursuit, 928 for the matrix SRAMs
+and 7,745 for the banks, so the bounds above sit close to the real work.
+
+Sign-off's gate-level check runs the main bench alone, so the checkers are
+not run on the netlists.
+
+The runs ``mutants-cg-1`` and ``mutants-cg-2`` used the bench before two
+later edits: the register file's gate is now held to every write access,
+also right after an APB reset, and the checker's two rules were folded into
+shorter functions. After these edits the twelve runs of both benches passed
+again in Verilator and in the four-state simulator, and run ``bench-cg-2``
+(``--only design,bench``) passed the design rules and the main bench. The
+mutant runs were not repeated.
+
 Runs
 ----
 
@@ -318,8 +400,11 @@ Seen to fail
 ------------
 
 Each kind of check was seen to fail once on a bad input. The bad inputs were
-scratch copies outside the repository: vectors with one value changed, and
-copies of the RTL with one line changed. None of them is kept.
+scratch copies outside the repository: vectors with one value changed,
+copies of the RTL with one line changed, and for the clock gates' counts one
+copy of the bench. None of them is kept. The clock-gate rows ran the second
+bench, in Verilator for the first three and in the four-state simulator for
+the rest.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +471,34 @@ copies of the RTL with one line changed. None of them is kept.
    * - Rounding constant 8194 in the stage 2 multiply of transform lane 1
      - ``directed``
      - ``report mismatch on directed layer 8``
+   * - The transform's clock gate enabled always
+     - all twelve
+     - ``clock gate chcomp_tb.dut.u_engine0.u_transform.u_gate.u_icg runs
+       while its unit is idle``
+   * - ``magnitude_busy`` with ``compare_valid`` inverted
+     - all twelve
+     - ``clock gate chcomp_tb.dut.u_engine0.u_result.u_gate.u_icg runs while
+       its unit is idle``
+   * - Engine 1's transform clock gate enabled always
+     - all twelve
+     - ``clock gate chcomp_tb.dut.u_engine1.u_transform.u_gate.u_icg runs
+       while its unit is idle``
+   * - Clock gates not opened by their reset
+     - ``framing``
+     - ``clock gate chcomp_tb.dut.u_quantizer.u_gate.u_icg is stopped while
+       its unit must run``
+   * - Ingest's clock gate closed while a buffer is free
+     - ``framing``
+     - ``clock gate chcomp_tb.dut.u_engine0.u_ingest.u_gate.u_icg is stopped
+       while its unit must run``
+   * - Register file's clock gate never enabled
+     - ``framing``
+     - ``clock gate chcomp_tb.dut.u_apb_regs.u_gate.u_icg is stopped while
+       its unit must run``
+   * - Bench asks 600 transform cycles a layer
+     - ``framing``
+     - ``clock gates of UNIT_TRANSFORM ran 9504 cycles for 16 layers, at
+       least 9600 needed``
 
 Coverage
 --------
@@ -518,7 +631,42 @@ engine's survivors are now caught:
        ``LOOP_MAX`` (see Checks in every run) catches it in ``workload``,
        ``status`` and ``engines``.
 
-These survive, at the top:
+The last whole runs, ``engine-full-5`` and ``top-full-2``, drew the same
+mutants as the runs above and left six survivors. The clock-gate checks of
+the second bench (see Clock gates) catch three of them. Sign-off counts
+those for its mutant check, but a release counts the main bench alone, and
+there the three still survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - test
+   * - ``transform``: the unit's clock gate always enabled (engine)
+     - The transform's gated clock then runs while the engine is idle.
+       Every run of the second bench fails, in run ``mutants-cg-1`` first
+       ``framing`` with ``clock gate
+       chcomp_tb.dut.u_engine0.u_transform.u_gate.u_icg runs while its unit
+       is idle`` at cycle 102.
+   * - ``result``: ``magnitude_busy`` with ``compare_valid`` inverted
+       (engine)
+     - The flag is then high whenever the magnitude pipeline is empty, so
+       the result unit's clock gate never closes. The report itself only
+       leaves one cycle earlier, which the specification allows, so the
+       bench still checks no exact latency. Run ``mutants-cg-1`` catches it
+       in ``framing`` with ``clock gate
+       chcomp_tb.dut.u_engine0.u_result.u_gate.u_icg runs while its unit is
+       idle``. With this and the transform's gate the engine's count in
+       control logic went from 17 to 19 of 20.
+   * - ``clock_gate``: the enable of engine 1's transform clock gate stuck
+       at 1 (top)
+     - Run ``mutants-cg-2`` catches it in ``framing`` with ``clock gate
+       chcomp_tb.dut.u_engine1.u_transform.u_gate.u_icg runs while its unit
+       is idle``, so the top's count went from 28 to 29 of 30, with 20 of
+       20 in control logic.
+
+This survives at the top (run ``mutants-cg-2``, 29 of 30 and 20 of 20):
 
 .. list-table::
    :header-rows: 1
@@ -529,10 +677,8 @@ These survive, at the top:
    * - ``status_bridge``: bit 6 of ``LOOP_MAX`` stuck at 0
      - Weakness. The pass-to-pass gap is 8 cycles in every layer, so no
        input at the ports can make it reach 64.
-   * - ``clock_gate``: the enable of one transform clock gate stuck at 1
-     - Weakness. A gate that never closes changes power, not function.
 
-and at the engine:
+and at the engine (run ``mutants-cg-1``, 29 of 30 and 19 of 20):
 
 .. list-table::
    :header-rows: 1
@@ -542,26 +688,55 @@ and at the engine:
      - state
    * - ``transform``: reset value of ``bank_wr_half`` inverted
      - Weakness. The half select matters only with ``bank_wr_en``, which
-       resets low, so no output changes.
-   * - ``transform``: the unit's clock gate always enabled
-     - Weakness, power only.
+       resets low and is written in the same cycle as the select, so no
+       output changes.
    * - ``engine_control``: the write of buffer 1's shift bit 0 taken on
        every layer load
-     - No test can show it. Buffer 1's shift is read once, when its
+     - No bench run can show it. Buffer 1's shift is read once, when its
        transform starts. The next layer can load into buffer 0 only after
        buffer 0's previous layer has been sent, and so after that layer's
        pursuit has released the bank. Buffer 1's transform starts at that
-       release, or as soon as its own layer has loaded if that is later, and
-       its layer always loads first. The overwrite therefore always lands
-       after the read. Shifts 5 and 3 also share bit 0.
-   * - ``result``: ``magnitude_busy`` with ``compare_valid`` inverted
-     - Timing only. The flag then clears in the cycle of the last compare
-       instead of one cycle later, so the finished layer goes to the result
-       unit one cycle early, after the slot has taken its last update.
-       Every report word is the same and leaves one cycle earlier (4,827
-       cycles into an idle engine instead of 4,828, seen on a scratch copy
-       of the RTL). The specification sets no exact latency, so the bench
-       does not check one.
+       release, or as soon as its own layer has loaded if that is later,
+       and its layer always loads first. The overwrite therefore always
+       lands after the read. Shifts 5 and 3 also share bit 0. A formal
+       check of ``engine_control`` alone does catch it (see below).
+
+Formal check of the shift hand-over
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/formal/shift_check.sby`` checks ``engine_control`` on its own, with
+its clock gate and the bench's model of the gate cell, and every other
+input free. The only assumption is that ingest loads a layer only into the
+buffer that the control reports free. The harness records the shift of the
+layer loaded into each buffer and asserts that every transform starts with
+the shift of its own buffer's layer. Without the engine's other units, the
+pursuit can finish and a buffer can be sent and refilled before the other
+buffer's transform has started, which the engine itself never does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - design
+     - result
+     - where
+   * - RTL as it is
+     - pass
+     - no failure in 60 steps from reset (bounded)
+   * - buffer 1's shift bit 0 written with the loaded shift on every load
+     - fail
+     - step 13
+   * - the same bit written with 0 on loads into buffer 0
+     - fail
+     - step 13
+
+We could not tell from the mutant's text which value Yosys's mux feeds to
+the bit on a load into buffer 0, so both forms were tried on scratch copies
+of the RTL. The check is bounded, not a proof: a k-induction at depth 24
+did not close, because the gated clock and the free clock input leave
+unreachable start states that would need more invariants. The run took
+11 minutes on one core. Sign-off does not run it, so the mutant stays a
+survivor in sign-off's count.
 
 Running the bench
 -----------------
@@ -578,3 +753,16 @@ For a single run outside sign-off, build ``chcomp_tb`` with Verilator
 with ``+test=NAME``. ``+cases=DIR`` reads the vectors from another folder,
 which is how the bad vectors above were fed in. A random start of the design
 and bench (``+verilator+rand+reset+2``) with seeds 1 to 8 passed every run.
+
+Outside sign-off the gate cell needs a model: take ``tb/cells``, and add
+``tb/gate_check.sv`` for the clock-gate checkers. With the current bench all
+twelve runs pass, with and without the checkers, in Verilator and in the
+four-state simulator. The mutant check runs both benches:
+
+.. code-block:: sh
+
+   signoff run signoff/chcomp_engine.toml --only bench,mutants -j 3 --out build/signoff/mutants-NAME
+
+The formal check of the shift hand-over runs with ``make formal-shift``
+(about 11 minutes to depth 60). It is not part of CI or of ``make
+signoff``.

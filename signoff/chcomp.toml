@@ -137,3 +137,15 @@ reason = "the pursuit has no stall inside a layer, so every pass-to-pass gap is 
 module = "pursuit"
 text = ["if (layer_count != 16'hffff) begin"]
 reason = "with no stall inside a layer the layer counter stops at 4,137 cycles and never reaches its limit of 65,535"
+
+# The top bench once more with a checker bound into every clock gate cell,
+# which the design rules keep out of the main bench.
+[[extra_bench]]
+top = "chcomp_tb"
+files = [
+  "tb/sram/fakeram_256x64.sv",
+  "tb/sram/fakeram7_256x32.sv",
+  "tb/chcomp_tb.sv",
+  "tb/gate_check.sv"
+]
+plusargs = ["+test=workload", "+test=directed", "+test=framing", "+test=mask", "+test=scale", "+test=backpressure", "+test=core_reset_even", "+test=core_reset_odd", "+test=apb_reset_even", "+test=apb_reset_odd", "+test=status", "+test=engines"]

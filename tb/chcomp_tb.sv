@@ -1,5 +1,57 @@
 `timescale 1ns/1ps
 
+// Clock-gate watch, shared by the bench and the checkers in the gate cells
+package gate_watch;
+  typedef enum int {
+    UNIT_OTHER,
+    UNIT_INGEST,
+    UNIT_TRANSFORM,
+    UNIT_PURSUIT,
+    UNIT_CONTROL,
+    UNIT_RESULT,
+    UNIT_MATRIX,
+    UNIT_BANK,
+    UNIT_QUANTIZER,
+    UNIT_APB
+  } unit_t;
+  localparam int UNITS = 10;
+
+  // domain state, set by the bench in the middle of each low clock phase
+  bit core_quiet = 1'b0;
+  bit core_reset = 1'b0;
+  bit apb_quiet = 1'b0;
+  bit apb_reset = 1'b0;
+  bit apb_writing = 1'b0;
+
+  string fault = "";
+  int watched [UNITS] = '{default: 0};
+  longint edges [UNITS] = '{default: 0};
+
+  function automatic bit has_text(input string text, input string part);
+    for (int start = 0; start + part.len() <= text.len(); start++) begin
+      if (text.substr(start, start + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Instance paths keep the RTL's names, also in the flattened design that the
+  // mutant check simulates, so the unit is read from the path.
+  function automatic unit_t unit_of(input string path);
+    if (has_text(path, "u_apb_regs.u_gate")) return UNIT_APB;
+    if (has_text(path, "u_quantizer.u_gate")) return UNIT_QUANTIZER;
+    if (has_text(path, "u_matrix.u_sram.u_gate")) return UNIT_MATRIX;
+    if (has_text(path, "u_bank.u_low.u_gate") || has_text(path, "u_bank.u_high.u_gate")) return UNIT_BANK;
+    if (has_text(path, "u_ingest.u_gate")) return UNIT_INGEST;
+    if (has_text(path, "u_transform.u_gate")) return UNIT_TRANSFORM;
+    if (has_text(path, "u_pursuit.u_gate")) return UNIT_PURSUIT;
+    if (has_text(path, "u_control.u_gate")) return UNIT_CONTROL;
+    if (has_text(path, "u_result.u_gate")) return UNIT_RESULT;
+    return UNIT_OTHER;
+  endfunction
+endpackage
+
 // Top-level testbench of chcomp: every report word against the reference vectors.
 module chcomp_tb;
   import chcomp_pkg::*;
@@ -877,6 +929,99 @@ module chcomp_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------
+
+  // The core is quiet once no layer is offered or outstanding and the reset
+  // lies well behind, for QUIET_SETTLE cycles in a row. A reset counts once
+  // the pin has been low for RESET_DEPTH edges, which covers the synchronizer
+  // and the engines' own reset register.
+  localparam int QUIET_SETTLE = 32;
+  localparam int RESET_DEPTH = 8;
+
+  int core_calm_cycles = 0;
+  int apb_calm_cycles = 0;
+  int core_quiet_total = 0;
+  int core_reset_total = 0;
+  int apb_quiet_total = 0;
+
+  initial begin : core_gate_state
+    forever begin
+      @(negedge clk);
+      #(clk_period / 4.0);
+      if (rst_n && core_reset_seen && core_high_edges > RESET_DEPTH && pending.size() == 0 && source_layer < 0) begin
+        core_calm_cycles++;
+      end else begin
+        core_calm_cycles = 0;
+      end
+      gate_watch::core_quiet = core_calm_cycles >= QUIET_SETTLE;
+      gate_watch::core_reset = !rst_n && core_low_edges >= RESET_DEPTH;
+      core_quiet_total += int'(gate_watch::core_quiet);
+      core_reset_total += int'(gate_watch::core_reset);
+      if (gate_watch::fault != "") begin
+        fail(gate_watch::fault);
+      end
+    end
+  end
+
+  initial begin : apb_gate_state
+    forever begin
+      @(negedge pclk);
+      #(pclk_period / 4.0);
+      if (presetn && apb_reset_seen && apb_high_edges > RESET_DEPTH && !apb_sel) begin
+        apb_calm_cycles++;
+      end else begin
+        apb_calm_cycles = 0;
+      end
+      gate_watch::apb_quiet = apb_calm_cycles >= 2;
+      apb_quiet_total += int'(gate_watch::apb_quiet);
+      gate_watch::apb_reset = !presetn && apb_low_edges >= RESET_DEPTH;
+      gate_watch::apb_writing = apb_sel && apb_enable && apb_write;
+    end
+  end
+
+  // Gated cycles that each unit needs for one reported layer, over all its
+  // gates, from the accesses and steps of the specification.
+  function automatic longint gate_cycles_needed(input gate_watch::unit_t unit, input int layers);
+    case (unit)
+      gate_watch::UNIT_INGEST: return 64'(layers) * 256;
+      gate_watch::UNIT_TRANSFORM: return 64'(layers) * 512;
+      gate_watch::UNIT_PURSUIT: return 64'(layers) * 8 * PASS_SPAN;
+      gate_watch::UNIT_CONTROL: return 64'(layers) * 64;
+      gate_watch::UNIT_RESULT: return 64'(layers) * 34;
+      gate_watch::UNIT_MATRIX: return 64'(layers) * (256 + 512 + 64 + 64);
+      gate_watch::UNIT_BANK: return 64'(layers) * (512 + 8 * 512 + 6 * 512);
+      gate_watch::UNIT_QUANTIZER: return 64'(layers) * 34;
+      gate_watch::UNIT_APB: return 64'(apb_writes);
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic check_gates();
+    gate_watch::unit_t unit;
+    string line;
+    if (gate_watch::fault != "") begin
+      fail(gate_watch::fault);
+    end
+    // The checkers come with tb/gate_check.sv, which only the extra bench of sign-off compiles.
+    if (gate_watch::watched.sum() == 0) begin
+      $display("clock gates: no checker bound");
+      return;
+    end
+    line = "clock gates:";
+    for (int index = 1; index < gate_watch::UNITS; index++) begin
+      unit = gate_watch::unit_t'(index);
+      line = {line, $sformatf(" %s %0d x %0d", unit.name(), gate_watch::watched[index], gate_watch::edges[index])};
+      if (gate_watch::watched[index] > 0 && gate_watch::edges[index] < gate_cycles_needed(unit, reports_total)) begin
+        fail($sformatf("clock gates of %s ran %0d cycles for %0d layers, at least %0d needed", unit.name(),
+                       gate_watch::edges[index], reports_total, gate_cycles_needed(unit, reports_total)));
+      end
+    end
+    $display("%s, %0d unmatched; clk quiet %0d and in reset %0d cycles, pclk quiet %0d cycles", line,
+             gate_watch::watched[0], core_quiet_total, core_reset_total, apb_quiet_total);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run steps
   // ---------------------------------------------------------------------
 
@@ -987,6 +1132,7 @@ module chcomp_tb;
     end
     $display("test=%s: %0d layers started, %0d reported, %0d lost in core resets, %0d at shift 5, %0d at shift 3",
              test_name, started_total, reports_total, dropped_total, reports_at_shift[5], reports_at_shift[3]);
+    check_gates();
     $display("BENCH PASS");
     $finish;
   endtask
