@@ -220,3 +220,91 @@ This case came up while the top was laid out, after both review rounds.
      - ``make check-floorplan-lef``: a LEF written from the routed
        database of ``top-full-2`` passes its layers. The corridor's reach
        into the keep-out is open until the top is laid out again.
+
+Review of the routed levels
+---------------------------
+
+These cases came from reading the routed levels and their sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L2
+     - The engine's DRC rests on 42 of its 208 windows, and a marker in the
+       engine repeats eight times at the top. The first draws never came
+       near the SRAM pin edges where the top found M4.S.2.
+     - serious
+     - The engine's DRC is drawn with further seeds, each with its own
+       output, and the windows they cover are counted. No draw so far
+       covers a window that lies mostly over an SRAM, so the one fault
+       class found there is held over the whole engine by a check of our
+       own.
+     - Four draws cover 103 of 208 windows, all passing (runs
+       ``engine-pinvia-1``, ``engine-pinvia-seed1``, ``engine-drc-seed2``,
+       ``engine-drc-seed3``; runs record, DRC windows of the engine). The
+       other 105 windows were not drawn.
+   * - L3
+     - M4 pads of the supply vias on the ends of the matrix SRAM's supply
+       bars sat 24 nm from the router's wires on the SRAM's signal pins,
+       where the deck wants 40 nm (32 M4.S.2 markers at the top in
+       ``top-full-2``). The technology LEF gives the router 24 nm for a
+       line end facing a wide shape.
+     - serious
+     - The engine's power grid stage removes every M4-M5 via within
+       0.1 um of an SRAM signal pin, found by query; each bar keeps at
+       least three vias.
+     - ``make sram-vias`` (0 pads within 40 nm of a pin, 19 on the old
+       layout); the top's DRC in ``top-full-3`` and ``top-drc-seed1``.
+   * - L4
+     - The SRAMs have no layout, so at the top the same via pads stand
+       alone and break M4.W.3 (11,114 markers in ``top-full-2``). Drawing
+       the SRAMs' LEF pins as metal removes them, but makes the SRAMs
+       leave the sign-off command's black-box treatment, and the
+       abstract's own 24 nm between pins and bars then fails M4.S.2 at
+       both levels (``try-sram-pins-engine``).
+     - moderate
+     - The GDS keeps the SRAM cells empty for chip integration to fill.
+       The top's M4.W.3 stays in the pending list with a ``tool:``
+       reason.
+     - ``make sram-vias``: every via in an SRAM outline lies wholly on a
+       supply bar of its own net.
+   * - L5
+     - No ECO stage existed, so a late violation could only be mended by
+       hand on the routed database.
+     - moderate
+     - An ECO stage after detailed routing and before fill repairs setup,
+       hold, slew and load at SS and FF in both modes, reroutes what it
+       touched and lists every change.
+     - The eco stage of both levels in ``make`` (0 changes on the current
+       layouts; 1,622 cells added with a 16 ps hold margin on a copy of the
+       engine, 0 router violations).
+   * - L6
+     - The hand-off SDCs sourced the sign-off command's own helper by its
+       install path, so chip integration could not read them.
+     - moderate
+     - Each mode's SDC is written from the routed timing session with its
+       port references resolved.
+     - ``make check-handoff`` reads each back with the hand-off netlist,
+       SPEF and Liberty at every corner, and fails on the old copies.
+   * - L7
+     - The size against the first estimate of 242,000 cells was stated
+       nowhere.
+     - minor
+     - The specification (Cells by unit) gives the cells by unit and what
+       layout adds: 381,144 synthesized, 1.57 times the estimate.
+     - Synthesis netlists and routed databases of the current build.
+   * - L8
+     - Stale text and repeated code: the integration notes said that the
+       views target was not written, the rebanking record named scripts
+       that no longer exist, and the corner libraries and the DEF were each
+       read by two copies of the same code.
+     - minor
+     - The documents follow the repository; one procedure reads the corner
+       libraries and one Python module reads the layout files.
+     - The repeated-code finder on ``rtl/``, ``flow/`` and ``scripts/``.

@@ -261,3 +261,30 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - n/a
      - 206,419
+   * - try-sram-pins-engine, ``sram_pin_access.rst``
+     - chcomp_engine
+     - drc and lvs with the SRAMs' LEF pins drawn as metal
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 20 (M4.S.2, the abstract's own)
+     - 20,021
+   * - engine-pinvia-1, ``sram_pin_access.rst``
+     - chcomp_engine
+     - drc and lvs after the SRAM via fix
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 20,021
+   * - engine-pinvia-seed1, engine-drc-seed2, engine-drc-seed3, ``drc_windows.rst``
+     - chcomp_engine
+     - drc with seeds 1, 2 and 3 (103 of 208 windows with the run above)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 20,021
