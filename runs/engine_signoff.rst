@@ -137,3 +137,47 @@ verdict                FAIL            FAIL (record)   PASS
 
 The engine is signed off as of ``engine-full-5``. Its figures are in
 ``runs/signoff.csv``, which the sign-off command writes with ``--record``.
+
+Seventh run: the closing layout
+-------------------------------
+
+Run ``engine-full-7`` (10 cores, 31 minutes, ``--record``) judged the
+engine laid out again from the power grid on, with the SRAM supply vias
+beside the signal pins removed (``runs/sram_pin_access.rst``), the new
+route, eco and final stages (the ECO changed nothing), and the bench with
+its clock-gate checks. The commit was ``ab077db``. Run ``engine-full-6``
+of the same layout was stopped after 13 minutes, when the bench changed.
+::
+
+    PASS  slack        36 of 36 items passed, 399 s
+    PASS  drc          3 of 3 items passed, 1588 s
+    PASS  mutants      2 of 2 items passed, 1784 s
+    PASS  ir           2 of 2 items passed, 1870 s
+    SIGNOFF PASS chcomp_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ==============  ==============
+figure                 engine-full-5   engine-full-7
+=====================  ==============  ==============
+setup slack            +18.5 ps        +15.3 ps
+hold slack             +13.3 ps        +11.1 ps
+power                  38.04 mW        38.11 mW
+static drop, VDD/VSS   0.13%           0.088% / 0.095%
+cell area              7,568.8 um2     7,579.9 um2
+coverage, lines        100%            100%
+coverage, branches     99.78%          99.78%
+mutants                29/30, 17/20    29/30, 19/20
+verdict                PASS            PASS
+=====================  ==============  ==============
+
+The new layout gives away 3.2 ps of setup and 2.2 ps of hold against
+``engine-full-5``. Removing the 32 vias changed the routing near the
+matrix SRAM's pins, and the layout from the grid on settled differently:
+the worst setup path is now inside the transform's third stage
+(``u_stage2``), and the worst hold path runs from the port ``res_ready``
+to ``u_result.send_done`` at FF. Both stay positive, and the ECO stage, whose margins are 0 for setup and 5 ps for
+hold, had nothing to repair. The mutant score counts the extra bench with
+the clock-gate checkers. By the design's own bench alone, which binds at a
+release, it is 96.7% and 85.0%, as before. The two survivors are the reset
+value of ``bank_wr_half``, which no output can show, and a stuck bit of the
+``buffer_shift`` write, which the bounded check ``make formal-shift``
+catches and the bench does not (test plan, Mutants).
