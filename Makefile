@@ -78,7 +78,7 @@ check-bumps: $(BUILD)/chcomp/pdn/chcomp.odb
 # The engine runs first, since the top's levels check reads its run. Every
 # step runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_SCRIPTS ?= check-withdrawn check-floorplan check-floorplan-lef check-bumps sram-vias checks flat-timing keepout-power check-handoff check-withdrawn-handoff
+SIGNOFF_SCRIPTS ?= check-withdrawn check-floorplan check-floorplan-lef check-bumps sram-vias checks flat-timing keepout-power check-handoff check-withdrawn-handoff clock-latency
 .PHONY: signoff signoff-sram-drop
 signoff:
 	$(MAKE) synth views
@@ -123,6 +123,19 @@ check-floorplan-lef: $(TOP_VIEWS)/chcomp.lef
 .PHONY: formal-shift
 formal-shift:
 	cd tb/formal && sby -f -d $(abspath $(BUILD))/formal/shift_check shift_check.sby
+
+# clock insertion delay and skew at the port registers of both levels
+# The views are read as they stand, so this target never starts a layout step.
+CLOCK_LATENCY_VIEWS ?= $(BUILD)/handoff
+CLOCK_LATENCY_OUT ?= $(BUILD)/clock_latency
+CLOCK_LATENCY := PLATFORM_DIR=$(KIT_PLATFORM_DIR) tclsh scripts/clock_latency.tcl --out $(CLOCK_LATENCY_OUT)
+
+.PHONY: clock-latency clock-latency-self-test
+clock-latency: clock-latency-self-test
+	$(CLOCK_LATENCY) --threads $(THREADS) $(CLOCK_LATENCY_VIEWS)
+
+clock-latency-self-test:
+	$(CLOCK_LATENCY) --self-test $(CLOCK_LATENCY_VIEWS)
 
 # continuous integration
 # The engine is placed in a make of its own first, so that the top is synthesized against its view.

@@ -8,13 +8,126 @@ lists what chip integration needs to place, connect and time it.
 Placement and pins
 ------------------
 
-The block is a 3:2 rectangle of 556.4 x 371.0 um (run ``pd-top-9``; the
-exact outline is in its LEF). Ingest, ``clk``, ``rst_n`` and the scan inputs are on the west
+The block is a 3:2 rectangle of 556.416 x 370.980 um, one macro of class
+BLOCK in its LEF, with the origin at its lower-left corner. Ingest,
+``clk``, ``rst_n``, the test controls and the scan inputs are on the west
 edge, because the channel estimator adjoins there. The report stream, APB,
 ``pclk``, ``presetn`` and the scan outputs are on the east edge, toward the
-fronthaul packer. Signals use M1 to M7 inside the block, and the block's
-power mesh is on M8 and M9, so the chip may route across the block on no
-layer below M10, which ASAP7 does not have. Route around it.
+fronthaul packer. Signals use M2 to M7 inside the block, and the power
+grid has rails on M1 and M2 and straps on M7 to M9. The LEF covers M1 to
+M9 over the whole outline except the sensor's keep-out and corridor
+(below), and ASAP7 has no layer above M9, so the chip cannot route across
+the block and must route around it.
+
+Every signal pin is an M4 rectangle of 0.084 x 0.024 um on its edge. The
+pins are 0.24 um apart, with bit 0 of a bus lowest, and all of them lie
+within the height of the middle channel (y 161.6 to 205.6 um), so the
+chip's wires to the block converge there. The positions below are pin
+centers from the hand-off LEF, and the top's final DEF places the same
+355 pins (353 signal pins on M4, and the two supplies):
+
+=======================  ===  =====  =====  ======================
+pins                     dir  edge   layer  y (um)
+=======================  ===  =====  =====  ======================
+``clk``                  in   west   M4     161.628
+``ingest_data[127:0]``   in   west   M4     161.868 to 192.348
+``ingest_last``          in   west   M4     192.588
+``ingest_ready``         out  west   M4     192.828
+``ingest_valid``         in   west   M4     193.068
+``rst_n``                in   west   M4     193.308
+``scan_en``              in   west   M4     193.548
+``scan_in[33:0]``        in   west   M4     193.788 to 201.708
+``test_mode``            in   west   M4     201.948
+``apb_addr[11:0]``       in   east   M4     161.628 to 164.268
+``apb_enable``           in   east   M4     164.508
+``apb_rdata[31:0]``      out  east   M4     164.748 to 172.188
+``apb_ready``            out  east   M4     172.428
+``apb_sel``              in   east   M4     172.668
+``apb_slverr``           out  east   M4     172.908
+``apb_wdata[31:0]``      in   east   M4     173.148 to 180.588
+``apb_write``            in   east   M4     180.828
+``pclk``                 in   east   M4     181.068
+``presetn``              in   east   M4     181.308
+``report_data[63:0]``    out  east   M4     181.548 to 196.668
+``report_last``          out  east   M4     196.908
+``report_ready``         in   east   M4     197.148
+``report_valid``         out  east   M4     197.388
+``scan_out[33:0]``       out  east   M4     197.628 to 205.548
+``VDD``, ``VSS``         \-   top    M9     straps, see Power
+=======================  ===  =====  =====  ======================
+
+That is 169 pins on the west edge and 184 on the east edge. The LEF also
+lists the M8 straps and the M1 and M2 rails under the supply pins, but the
+chip connects on M9 only. ``apb_wdata[31:8]`` have no load inside the
+block, because no register is wider than 8 bits (Interface, Registers).
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the time the chip may use outside the block, as a delay at
+the port. It counts from the mean clock arrival at the block's registers
+of that clock (in the hand-off SDC, from the register clock pin nearest
+that mean, see Clocks). Every minimum delay is 0. Every input is driven by
+a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF, in both modes.
+
+=========================  =====  ======================  ======================
+ports                      clock  input delay             output delay
+=========================  =====  ======================  ======================
+``ingest_*``               clk    360 ps, 39.8%           360 ps, 39.8%
+                                                          (``ingest_ready``)
+``report_*``               clk    405 ps, 44.8%           405 ps, 44.8%
+                                  (``report_ready``)
+``apb_*``                  pclk   5.0 ns, 50%             5.0 ns, 50%
+``scan_in``, ``scan_out``  clk    200 ps, 22.1%           200 ps, 22.1%
+bits 0 to 32
+``scan_in[33]``,           pclk   200 ps, 2%              200 ps, 2%
+``scan_out[33]``
+``rst_n``, ``presetn``     \-     none, asynchronous      \-
+every port, shift mode     both   5.0 ns, 50%             5.0 ns, 50%
+=========================  =====  ======================  ======================
+
+The shares are of the clock period in the mode (904.2 ps for ``clk`` and
+10 ns for ``pclk`` in the functional mode, 10 ns for both in shift). The
+scan ports are idle in the functional mode, so their small budget only
+keeps them timed. ``clk``, ``pclk``, ``scan_en`` and ``test_mode`` have no
+budget. The clocks define the timing, and the test controls are held
+constant in each mode (0 in the functional mode, 1 in shift). The resets
+are asynchronous in the functional mode, and inside the block each one's
+wire to its synchronizer is held to one core period (904.2 ps). In shift
+the tester drives them like data, with the 5.0 ns budget.
+
+Engine pins
+~~~~~~~~~~~
+
+The chip never places an engine, but its views are in the hand-off for the
+top's timing. An engine is 128.736 x 155.520 um, and all its signal pins
+are M5 rectangles of 0.024 x 0.084 um on the north edge. They sit on free
+M5 tracks between the power straps, so their spacing varies, and bit 0 of
+a bus is the westmost:
+
+=====================  ===  =====  ======================
+pins                   dir  layer  x (um)
+=====================  ===  =====  ======================
+``cfg_shift[2:0]``     in   M5     0.972 to 2.124
+``ing_data[127:0]``    in   M5     2.508 to 56.652
+``ing_ready``          out  M5     56.844
+``ing_valid``          in   M5     57.996
+``clk``                in   M5     58.188
+``rst_n``              in   M5     60.108
+``scan_en``            in   M5     61.260
+``scan_in[3:0]``       in   M5     63.180 to 68.748
+``scan_out[3:0]``      out  M5     69.900 to 75.468
+``test_mode``          in   M5     77.388
+``res_data[63:0]``     out  M5     77.580 to 125.388
+``res_last``           out  M5     125.964
+``res_ready``          in   M5     127.116
+``res_valid``          out  M5     127.692
+``VDD``, ``VSS``       \-   M6     straps
+=====================  ===  =====  ======================
+
+Every engine port has half the period outside the engine (452.1 ps, 50%)
+in the functional mode and 5.0 ns in shift, with the same driver and load
+as the top.
 
 Sensor keep-out
 ---------------
@@ -54,13 +167,13 @@ block's outline, and the chip's placement must allow the sensor inside the
 outline within the keep-out. The corridor's shapes move with the keep-out,
 whose position follows the power of each layout (Floorplan, Keep-out).
 
-The LEF now in the hand-off was written from an earlier layout and does
-not match this table. The sideways leg's last 4 um, inside the keep-out,
-is new. The routed top (``top-full-2``) still has M5 and M6 wires there,
-so the table holds once the top is laid out again.
+The hand-off LEF is written from the top's current layout, in which the
+corridor reaches into the keep-out. Its M5 and M6 obstructions leave open
+exactly the two legs in the table, the 4 um reach included, and
+``make check-floorplan-lef`` passes on it.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ======  ============  ====================================================
 port    frequency     note
@@ -69,23 +182,193 @@ clk     1,105.92 MHz  nine times the 122.88 MHz carrier sample rate
 pclk    100 MHz       asynchronous to ``clk``
 ======  ============  ====================================================
 
-Both resets are active low and may be asserted and released at any time,
-asynchronously; each passes a two-stage synchronizer inside the block. A
-reset must last at least four cycles of its clock. Either may be applied
-alone: a core reset loses the layers in flight and keeps the APB
-registers, an APB reset returns the registers to their defaults and lets
-the layers in flight report (Interface, section Where requests meet).
+In the shift mode both clocks run at 100 MHz. Both clocks have their own
+trees inside the block, and the chip should balance its tree to the
+block's clock pins against the insertion delay below, because the port
+budgets count from the mean arrival at the block's registers.
 
-In test, ``test_mode`` high makes both reset ports act directly, and
-``scan_en`` high shifts the 34 chains at up to 100 MHz.
+The table gives the insertion delay from the clock port to the port
+registers, which are the registers that a port's path starts or ends on,
+and the skew among them (the largest minus the smallest delay). It is the
+arrival of the rising edge at the register clock pins, with the
+propagated trees and the extracted parasitics of the hand-off views and
+without the constraints' OCV derates, in ps, with the skew in
+parentheses. A register that several ports reach counts once in its
+interface's row and once in the row of all port registers:
+
+======  =====  ========================  =====  =====================  =====================  =====================
+level   clock  port registers            count  slow                   typical                fast
+======  =====  ========================  =====  =====================  =====================  =====================
+top     clk    ``ingest_*``              290    514.6 to 518.4 (3.8)   388.9 to 392.8 (3.9)   316.4 to 320.4 (3.9)
+top     clk    ``report_*``              75     508.8 to 518.6 (9.8)   384.1 to 392.7 (8.7)   311.6 to 319.8 (8.2)
+top     clk    scan bits 0 to 32         66     498.0 to 518.3 (20.4)  370.7 to 392.6 (21.9)  297.2 to 320.2 (23.0)
+top     clk    ``rst_n``                 1      523.0                  392.5                  317.2
+top     clk    all                       430    498.0 to 523.0 (25.0)  370.7 to 392.8 (22.0)  297.2 to 320.4 (23.2)
+top     clk    all, mean                 430    514.2                  388.2                  315.5
+top     pclk   ``apb_*``                 52     260.6 to 272.9 (12.3)  196.6 to 205.5 (8.9)   159.7 to 166.7 (7.0)
+top     pclk   ``presetn``, scan bit 33  2      249.6 to 261.1 (11.5)  191.5 to 198.3 (6.8)   157.6 to 161.9 (4.3)
+top     pclk   all                       54     249.6 to 272.9 (23.3)  191.5 to 205.5 (13.9)  157.6 to 166.7 (9.1)
+top     pclk   all, mean                 54     263.5                  198.8                  161.4
+engine  clk    ``ing_*``                 130    227.7 to 235.1 (7.4)   163.9 to 170.3 (6.5)   127.2 to 133.2 (6.0)
+engine  clk    ``cfg_shift``             3      227.7 to 235.0 (7.3)   163.8 to 170.2 (6.3)   127.1 to 133.0 (5.9)
+engine  clk    ``res_*``                 73     237.4 to 240.1 (2.7)   172.1 to 174.8 (2.6)   135.0 to 137.8 (2.8)
+engine  clk    ``scan_*``                8      228.7 to 232.8 (4.1)   164.8 to 168.5 (3.6)   128.2 to 133.0 (4.8)
+engine  clk    ``rst_n``                 641    227.7 to 258.9 (31.1)  163.9 to 187.7 (23.8)  126.7 to 146.7 (20.0)
+engine  clk    all                       840    227.7 to 258.9 (31.2)  163.8 to 187.7 (23.8)  126.7 to 146.7 (20.0)
+engine  clk    all, mean                 840    238.5                  173.5                  136.4
+======  =====  ========================  =====  =====================  =====================  =====================
+
+The figures come from ``make clock-latency`` on the hand-off views of the
+current layout. It runs ``scripts/clock_latency.tcl``, which times each
+level in OpenSTA once per corner with the hand-off netlist, SPEF and
+functional SDC, the kit's cell Liberty of that corner and the SRAMs'
+typical Liberty, and for the top the engine's hand-off Liberty of that
+corner. The top's session sees an engine as a timing model, which stops
+at the engine's ``clk`` pin, so the registers of scan chains 0 to 31 lie
+beyond what it reports. The script adds the engine's own insertion delay
+to those registers, from the engine's session of the same corner, to the
+top's arrival at the engine's ``clk`` pin (269.3 to 271.5 ps at slow,
+205.9 to 207.4 at typical, 169.0 to 170.5 at fast). The top's tree reaches
+the engines about 250 ps earlier than its own registers, which the
+engines' trees make up, so the top's clock skew at its port registers
+stays near 25 ps. The script fails on a missing view, a session that
+reports an error or does not finish, and any line of its report section
+that it cannot read. Its self-test (``make clock-latency-self-test``)
+feeds it a made-up report section, a garbled and a cut-off copy of it, and
+a hand-off folder without the engine's SPEF, and only the first may pass.
+
+Resets
+------
+
+Both resets are active low. Each passes a two-stage synchronizer clocked
+by its own domain, and every register is reset synchronously, so the
+clock must run while a reset is held. ``rst_n`` resets every register
+on ``clk``, the engines through one more register in the top next to each
+engine. ``presetn`` resets every register on ``pclk``, the APB register
+file among them. Either reset may be asserted and released at any time,
+and either may be applied alone. A reset must last at least four cycles
+of its own clock, which covers the two synchronizer stages, the engines'
+reset register and one cycle in reset.
+
+A core reset alone loses the layers in flight and keeps ``CTRL``,
+``MASK`` and ``SCALE``. After it ends, the core fetches the configuration
+again and then accepts layers. An APB reset alone returns the registers
+to their defaults, which the core fetches at the next layer boundary, so
+ingest stops there (``CTRL.enable`` is 0) while the layers in flight
+still report. The interface description gives every case in which a
+reset meets a transfer (Interface, Where requests meet).
+
+==================  ===========================  ===========================
+ports               during a core reset          during an APB reset
+==================  ===========================  ===========================
+``ingest_ready``    low, until the first fetch   unchanged, until the next
+                    after the reset              layer boundary
+``report_valid``,   0                            unchanged
+``report_last``,
+``report_data``
+``apb_ready``       reads of ``pclk`` registers  low; a transfer begun in
+                    complete as usual, reads of  the reset completes one
+                    core registers complete at   cycle after it ends
+                    once with data 0 (about 2
+                    ``pclk`` cycles after
+                    ``rst_n`` falls)
+``apb_rdata``,      0 for core registers         0
+``apb_slverr``
+``scan_out``        follows the last register    the same
+                    of its chain
+==================  ===========================  ===========================
+
+Scan and test
+-------------
+
+=============  =====  ==================================================
+port           width  use
+=============  =====  ==================================================
+``scan_en``    1      high shifts every chain and holds every clock gate
+                      open
+``test_mode``  1      high passes ``rst_n`` and ``presetn`` straight to
+                      the registers, past both synchronizers
+``scan_in``    34     chain inputs, west edge
+``scan_out``   34     chain outputs, east edge
+=============  =====  ==================================================
+
+Both test controls must be held at 0 in functional operation, where the
+constraints set them constant. Scan shift holds both at 1 and runs both
+clocks at up to 100 MHz (the shift mode of the hand-off SDC).
+
+Each engine has four chains and the top one chain in each clock domain,
+so the block has 34 chains. Bits ``4e`` to ``4e + 3`` of ``scan_in`` and
+``scan_out`` are the four chains of engine ``e`` (``u_engine0`` to
+``u_engine7``), stitched through the top to the engine's ``scan_in[3:0]``
+and ``scan_out[3:0]`` with no register of the top between them. Bit 32 is
+the top's ``clk`` chain and bit 33 its ``pclk`` chain. The stitching was
+read back from the hand-off netlist by the clock-latency sessions, in
+which each of the 64 paths from these ports ends at the matching engine
+pin. The chains' lengths, which set the shift time, are given with the
+floorplans (Floorplan, Scan). No chain ends on a synchronizer's first
+stage.
 
 Power
 -----
 
-The block has one supply pair. Its supply pins are the M9 straps, fed from
-the chip's bump array: 16 um pads on a 50 um pitch for each rail, with the
-two rails offset by 25 um. The static drop inside the block is at most 2.0%
-from the bumps to the engines' pins and 0.5% inside each engine.
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+M9 straps, which the chip feeds from its bump array directly above the
+block. The drop runs model the bumps as 16 um pads on a 50 um pitch for
+each rail, with the two rails offset by 25 um in both directions. 77 pads
+of each rail lie wholly on the block, in 11 columns and 7 rows, centered
+at x = 36 + 50i and y = 25 + 50j um for ``VDD`` and at x = 11 + 50i and
+y = 50 + 50j um for ``VSS``. Under each pad the rail's M9 strap is a
+bundle of four 1.6 um straps, and the model feeds each rail at three
+points on every strap under a pad (924 points a rail). The list is
+written from the routed grid by ``signoff/bumps.py`` into
+``signoff/chcomp.bumps.toml``, and ``make check-bumps`` fails when it no
+longer matches the grid that the flow builds. A chip whose bumps differ
+from this model must run its own drop analysis.
+
+The static drop limit of 2.5% per rail is shared between the levels,
+because their drops add: 2.0% in the top, from the bumps to the engines'
+M6 pins, and 0.5% inside each engine (specification, Floorplan, Power).
+
+Sign-off measures power in the functional mode only, at the typical
+corner, with both clocks at their functional periods and the activity of
+the testbench's workload. That simulation has no cell delays, so glitch
+power is left out. The shift mode has no power run.
+
+The total is the sum of the clock network, sequential, combinational and
+macro rows. In the engine the macro row holds the six SRAMs, 5.8 mW from
+their typical Liberty and 21 mW that sign-off adds for them (4 mW for each
+256x64 and 2.5 mW for each 256x32), so it is an estimate. In the top it
+holds the eight engines, each counted with the total of the engine's own
+run, so the two columns must not be added. The internal, switching and
+leakage rows split the power that the Liberty views give, the SRAMs'
+share included. Each level's drop run feeds its supply pins as ideal
+sources, the engine's on its 108 M6 pin shapes a rail and the top's at the
+bump points above.
+
+====================  =================  ===============
+figure                engine             top
+====================  =================  ===============
+run                   ``engine-full-7``  ``top-full-3``
+total (mW)            38.111             from top-full-3
+internal (mW)         11.712             from top-full-3
+switching (mW)        4.530              from top-full-3
+leakage (mW)          0.870              from top-full-3
+clock network (mW)    1.493              from top-full-3
+sequential (mW)       4.790              from top-full-3
+combinational (mW)    5.074              from top-full-3
+macros (mW)           26.755             from top-full-3
+workload (ns)         19,081.6           from top-full-3
+workload energy (nJ)  727.2              from top-full-3
+static drop, VDD      0.09% (0.615 mV)   from top-full-3
+static drop, VSS      0.10% (0.665 mV)   from top-full-3
+drop limit            0.5%               2.0%
+====================  =================  ===============
+
+The engine's figures are those of run ``engine-full-7``, the sign-off of
+the final engine, whose verdict is a pass. Its worst drop on either rail
+is at the low half of residual bank A. The top's come from run
+``top-full-3``, the sign-off of the current top, which had not finished
+when these notes were written, so its cells still name the run.
 
 Views
 -----
@@ -147,3 +430,53 @@ fails if a hand-off netlist or LEF names the withdrawn SRAM shape
 
 Figures resting on the SRAM models are estimates, because the kit gives the
 SRAMs a typical timing view only.
+
+Known limits
+------------
+
+SRAM timing views
+    The kit gives both SRAM shapes a typical Liberty only, and every
+    session reads it at the slow and fast corners too. The engine's slow
+    and fast hand-off Liberty, the top's views built on them and every
+    figure on this page that rests on an SRAM path are therefore
+    estimates.
+
+SRAM layout
+    The kit has no layout for its SRAMs, so they are empty cells in both
+    GDS files, to be filled from the memory release. The engine's DRC and
+    LVS take them as their LEF pins, and the top's DRC sees them as
+    nothing.
+
+DRC windows
+    On ASAP7 the sign-off command runs the DRC deck on 10 um windows and,
+    on a die of more than 36 windows, only on a fifth of them, drawn by a
+    seed. For the engine, four draws (runs ``engine-pinvia-1``,
+    ``engine-pinvia-seed1``, ``engine-drc-seed2`` and ``engine-drc-seed3``)
+    cover 103 of its 208 windows, and all of them pass. The other 105 were
+    never drawn, 40 of them mostly over an SRAM (runs record, DRC windows
+    of the engine). Each top run samples 426 of the top's 2,128 windows
+    with its seed. The windows that no run drew are unchecked.
+
+DRC rule M4.W.3 at the top
+    The top's DRC item ``rule/M4.W.3`` is open, and it stands on the
+    sign-off's pending list with a tool reason. The sign-off command draws
+    a kit SRAM as its LEF pins only at the level that instantiates it, so
+    at the top the SRAMs inside the engine's GDS are empty, and the M4
+    pads of the engine's M4 to M5 vias onto the SRAM supply bars read as
+    stand-alone metal (11,114 markers in run ``top-full-2``, all inside
+    SRAM outlines). Drawing the LEF pins into the engine's GDS instead
+    makes the abstract's 24 nm between signal pins and supply bars fail
+    M4.S.2 at both levels (run ``try-sram-pins-engine``). ``make
+    sram-vias`` stands in for the rule: it checks that every such via lies
+    wholly on a supply bar of its own net, clear of the signal pins.
+
+Equivalence with the RTL
+    The sign-off command compares the routed top with the synthesized
+    netlist and proves all its compare points (101 outputs, the next
+    states, clocks and resets of 4,594 registers and 1,128 macro inputs,
+    run ``top-full-2``), with ``scan_en`` at 0 and without the 34 scan
+    outputs. Its separate comparison of the synthesized netlist with the
+    RTL leaves 417 of 15,011 points, ``u_quantizer.cmax_power`` among them,
+    resting on 64 random runs of 20,000 cycles rather than a proof. The
+    project's own proof (``make equivalence``, in CI) covers that step, so
+    the chain from the RTL to the routed netlist is proved in both steps.

@@ -111,12 +111,14 @@ the next work: LEF pins drawn in the SRAM cells, and pin access at the
 SRAM edge that keeps 40 nm to the neighbouring pin (for example an M4
 obstruction strip between the pins in a run-time copy of the SRAM LEF).
 
-Other notes of this run: the equivalence check rests 417 of its 15,011
-compare points (``u_quantizer.cmax_power`` among them) on 20,000 random
-cycles rather than a proof. The project's own checks prove the
+Other notes of this run: the rtl check, which compares the synthesized
+netlist with the RTL, rests 417 of its 15,011 compare points
+(``u_quantizer.cmax_power`` among them) on 64 random runs of 20,000 cycles
+rather than a proof. The equiv check proves the routed netlist equal to
+the synthesized one at every point, and the project's own proof covers the
 synthesized and the placed netlists against the RTL (``make equivalence``
-and ``equivalence-placed``, in CI), so only the routed netlist rests on
-that partly simulated check. Flat timing on this run and ``engine-full-5`` passes in all
+and ``equivalence-placed``, in CI). An earlier version of this record put
+the 417 points on the routed netlist's check, which was wrong. Flat timing on this run and ``engine-full-5`` passes in all
 four sessions (worst setup 17.66 ps inside the engines at SS, worst hold
 7.53 ps at FF, ``make flat-timing``). The first drop run with SRAM power
 alone (``chcomp-sram-drop``, 177.6 mW) read 0.72% on VDD and 1.09% on VSS.
