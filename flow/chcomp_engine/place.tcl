@@ -61,5 +61,6 @@ set views $::env(VIEWS_DIR)
 file mkdir $views
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 open_pin_windows $views/$design.lef $pin_layer $pin_window_layer
+grow_abstract_edges $views/$design.lef
 write_timing_model -library_name ${design}_slow $views/$design.slow.lib
 puts "place: done in [elapsed $start] s"

@@ -33,5 +33,6 @@ write_timing_model -library_name ${name}_$corner $out/$name.$corner.lib
 if {$corner eq "slow" && $stage eq "final"} {
   write_abstract_lef -bloat_occupied_layers $out/${design}_routed.lef
   open_pin_windows $out/${design}_routed.lef $pin_layer $pin_window_layer
+  grow_abstract_edges $out/${design}_routed.lef
 }
 puts "views: $corner view written"

@@ -217,3 +217,54 @@ proc check_abstract_area {path layers areas} {
   }
   puts "abstract: [llength $areas] areas open on [join $layers {, }] in [file tail $path]"
 }
+
+# The rails on the die's south and north edges carry via stacks that stand
+# 12 nm past the edge, while the written cover stops 17 nm past it. A wire of
+# the level above may end 24 nm from the cover, its router's spacing to a
+# wide shape, but the deck wants 40 nm between line ends on M3 and M5 (the
+# rule M5.S.2). So every obstruction that reaches the south or north edge
+# grows outward by the margin.
+proc grow_abstract_edges {path {margin 0.04}} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set height {}
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      break
+    }
+  }
+  if {$height eq ""} {
+    error "abstract: no SIZE in [file tail $path]"
+  }
+  set grown 0
+  set in_obs 0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set words [regexp -all -inline {\S+} [lindex $lines $i]]
+    if {[lindex $words 0] eq "OBS"} {
+      set in_obs 1
+    }
+    if {!$in_obs || [lindex $words 0] ne "RECT"} {
+      continue
+    }
+    lassign [lrange $words 1 4] x0 y0 x1 y1
+    if {$y0 > 0 && $y1 < $height} {
+      continue
+    }
+    if {$y0 <= 0} {
+      set y0 [expr {$y0 - $margin}]
+    }
+    if {$y1 >= $height} {
+      set y1 [expr {$y1 + $margin}]
+    }
+    lset lines $i [format "     RECT  %.4f %.4f %.4f %.4f ;" $x0 $y0 $x1 $y1]
+    incr grown
+  }
+  if {!$grown} {
+    error "abstract: no obstruction reaches the south or north edge of [file tail $path]"
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  puts "abstract: $grown obstructions grown by $margin um past the south and north edges of [file tail $path]"
+}
