@@ -137,6 +137,36 @@ clock-latency: clock-latency-self-test
 clock-latency-self-test:
 	$(CLOCK_LATENCY) --self-test $(CLOCK_LATENCY_VIEWS)
 
+# worst setup and hold paths into and out of the engine's SRAMs
+# The hand-off views are timed at SS and FF, and the sign-off run's own
+# endpoint slacks are listed beside them.
+SRAM_PATHS_VIEWS ?= $(BUILD)/handoff/chcomp_engine
+SRAM_PATHS_OUT ?= $(BUILD)/sram_paths
+SRAM_PATHS := PLATFORM_DIR=$(KIT_PLATFORM_DIR) tclsh scripts/sram_paths.tcl --out $(SRAM_PATHS_OUT)
+
+.PHONY: sram-paths sram-paths-self-test
+sram-paths: sram-paths-self-test
+	$(SRAM_PATHS) --threads $(THREADS) --signoff $(ENGINE_SIGNOFF_RUN) $(SRAM_PATHS_VIEWS)
+
+sram-paths-self-test:
+	$(SRAM_PATHS) --self-test $(SRAM_PATHS_VIEWS)
+
+# standard cells by unit after synthesis, and what layout adds in the final netlists
+CELLS_BY_UNIT_NETLISTS ?= $(BUILD)
+CELLS_BY_UNIT_OUT ?= $(BUILD)/cells_by_unit
+CELLS_BY_UNIT := python3 scripts/cells_by_unit.py --liberty $(KIT_LIB_SS_LVT) $(KIT_LIB_SS_RVT) $(KIT_LIB_SS_SLVT) \
+  --macro-liberty $(KIT_MACRO_LIB_fakeram_256x64) $(KIT_MACRO_LIB_fakeram7_256x32)
+
+.PHONY: cells-by-unit
+cells-by-unit:
+	@mkdir -p $(CELLS_BY_UNIT_OUT)
+	$(CELLS_BY_UNIT) --synth $(CELLS_BY_UNIT_NETLISTS)/chcomp_engine/synth/chcomp_engine.v \
+	  --final $(CELLS_BY_UNIT_NETLISTS)/chcomp_engine/final/chcomp_engine.v \
+	  --detail u_transform. 'u_transform.g_lane[*].u_lane.' u_pursuit. | tee $(CELLS_BY_UNIT_OUT)/chcomp_engine.txt
+	$(CELLS_BY_UNIT) --block $(CELLS_BY_UNIT_NETLISTS)/chcomp_engine/synth/chcomp_engine.v \
+	  --synth $(CELLS_BY_UNIT_NETLISTS)/chcomp/synth/chcomp.v \
+	  --final $(CELLS_BY_UNIT_NETLISTS)/chcomp/final/chcomp.v | tee $(CELLS_BY_UNIT_OUT)/chcomp.txt
+
 # continuous integration
 # The engine is placed in a make of its own first, so that the top is synthesized against its view.
 CI_CHECKS ?= lock,design,bench,coverage,mutants

@@ -8,60 +8,243 @@ H beams 4 to 7, at the same address. The depth stays 256, the read latency
 stays one cycle (two with the wrapper's register), and the 128-bit word the
 pursuit reads is the two halves side by side. The build copies the kit
 without the withdrawn shape's files and leaves it out of the kit's macro
-list (``scripts/trim_kit.tcl``, run by ``make kit``).
-``scripts/check_withdrawn.tcl`` fails on any netlist, LEF or DEF that names
-the shape, also gzipped, and on any file named after it.
-``make check-withdrawn`` runs it on everything under ``build/``, and
-``make check-withdrawn-handoff`` on the netlists and LEFs of the hand-off
-views, where it must also reject a copy of the engine's netlist with its
-SRAMs renamed to the withdrawn shape. Both run in ``make signoff``.
+list (``scripts/trim_kit.tcl``, run by ``make kit``). The matrix buffers
+were planned as ``fakeram7_256x32`` and stay so.
 
-Comparison
+This record compares the closing layout of the engine with the plan. The
+engine's figures come from its sign-off run ``engine-full-7`` (SIGNOFF PASS,
+commit ``ab077db``) and from the hand-off views and final database made
+from the same layout. The plan was never laid out, so its column holds
+figures from the kit's views only.
+
+Macros and area
+---------------
+
+The sizes are those of the kit's LEF views. The 256x128 shape is gone from
+the trimmed kit, so its size is taken from the platform's own LEF.
+
+=============================  =====================  =====================
+item                           plan (256x128 banks)   closing layout
+=============================  =====================  =====================
+bank macro                     16.72 x 84.0 um        2 x 16.72 x 42.0 um
+matrix macro                   8.36 x 42.0 um         8.36 x 42.0 um
+macros an engine               4                      6
+macro area an engine           3,511.2 um²            3,511.2 um²
+macros in the block            32                     48
+macro area in the block        28,089.6 um²           28,089.6 um²
+=============================  =====================  =====================
+
+Run ``engine-full-7`` reports ``macro_area_um2`` = 3,511.2, which is
+4 x 702.24 + 2 x 351.12 um². A bank's two halves stand 2.16 um apart, so a
+stack is 86.16 um tall against 84.0 um for the old macro. A bank has 278
+signal pins instead of 267, because address, write enable, chip enable and
+clock reach both halves. Those nets drive two macros 42 um apart instead of
+one, which adds a short wire and a second load to each.
+
+Outline and utilization
+-----------------------
+
+=============================  =====================  =====================
+figure (``engine-full-7``)     value                  goal
+=============================  =====================  =====================
+die                            128.736 x 155.52 um
+die area                       20,021.0 um²           at most 20,120 um²
+utilization                    55.76%
+placed cells                   51,074
+cell area                      7,579.9 um²
+=============================  =====================  =====================
+
+The goals check of ``engine-full-7`` passes with ``die_area_um2`` = 20,021.
+The outline is the one that the floorplan derives from the cell, tap and
+macro area at 53%. The extra 2.16 um of each bank stack fits within the
+west and east edges, which are 155.52 um tall, so the outline does not
+depend on the split.
+
+SRAM path timing
+----------------
+
+The worst setup and hold paths that start or end at an SRAM pin come from
+``make sram-paths`` (``scripts/sram_paths.tcl``). It reads the sign-off
+run's own slack of every endpoint, which is exact for paths that end at an
+SRAM pin. A path out of an SRAM shows there only where it is the worst
+path of its endpoint, and none is, so the script also times the engine's
+hand-off netlist, SPEF and stand-alone functional SDC with ``sta`` at SS and
+FF. It was run as ``make BUILD=<scratch>
+SRAM_PATHS_VIEWS=build/handoff/chcomp_engine
+ENGINE_SIGNOFF_RUN=build/signoff/chcomp_engine sram-paths``. The SRAMs have
+a typical timing view only, so every figure here is an estimate at both
+corners. Slack is in ps.
+
+=======  ===========  ===========  ========  ==================================
+corner   check        sign-off     hand-off  worst path
+=======  ===========  ===========  ========  ==================================
+SS       setup, into  156.7        147.0     ``u_control.buffer_state[2]`` to
+                                             ``g_matrix[1]`` ``addr_in[4]``
+SS       hold, into   96.2         102.2     ``u_ingest.write_data[3]`` to
+                                             ``g_matrix[1]`` ``wd_in[3]``
+SS       setup, out                521.5     ``g_bank[1]`` low half
+                                             ``rd_out[43]`` to its register
+SS       hold, out                 200.9     ``g_matrix[1]`` ``rd_out[31]``
+                                             to its register
+FF       setup, into  492.9        487.5     ``u_control.buffer_state[3]`` to
+                                             ``g_matrix[1]`` ``addr_in[4]``
+FF       hold, into   18.4         21.6      ``u_transform`` lane 1
+                                             ``result[5]`` to ``g_bank[1]``
+                                             low half ``wd_in[5]``
+FF       setup, out                562.8     ``g_matrix[0]`` ``rd_out[0]``
+                                             to its register
+FF       hold, out                 200.0     ``g_bank[0]`` high half
+                                             ``rd_out[25]`` to its register
+=======  ===========  ===========  ========  ==================================
+
+The sign-off column is run ``engine-full-7``. Both sources find the same
+paths into the SRAMs and agree within 10 ps. They differ because sign-off
+extracts the wires itself and reads the project's constraints, while the
+hand-off views carry the layout tool's extraction and resolved SDC. Reads
+out of the SRAMs go into the wrappers' read registers and have hundreds of
+ps to spare either way. The
+worst paths of the whole engine lie elsewhere: setup +15.3 ps at SS in the
+transform's ``u_stage2`` and hold +11.1 ps at FF from ``res_ready``. The
+tightest SRAM path is the hold of a residual bank's write data at FF,
+18.4 ps, 7.2 ps above the engine's worst hold path.
+
+Hold buffers at the SRAM inputs
+-------------------------------
+
+The engine's final netlist (``build/chcomp_engine/final/chcomp_engine.v``,
+the layout that ``engine-full-7`` signed off) holds 4,172 buffers named by
+hold repair. ``make BUILD=<scratch> CELLS_BY_UNIT_NETLISTS=build
+cells-by-unit`` walks back from every SRAM input pin
+through the cells that hold repair named, and finds 669 of them in the
+chains in front of 212 SRAM input pins, about three a pin. Of the others,
+2,849 stand in front of scan inputs and 654 elsewhere.
+
+The floorplan keeps a strip along each SRAM's pin edge for about five
+buffers an input (floorplan document, Room for hold buffers), 1,930 for the
+six SRAMs. That room was sized when the SRAMs were clocked 100 to 117 ps
+after the registers. Since the SRAM clock gates became ICGx5 the SRAMs land
+11 to 23 ps after them (record "Engine clock tree, routing and GDS", SRAM
+clocks), and a third of the room is used.
+
+SRAM power
 ----------
 
-Figures from the kit's LEF and Liberty views; the timing views are typical
-only, so every timing figure here is an estimate.
+The power check of ``engine-full-7`` gives 38.11 mW for the engine on the
+workload test at TT, of which 26.75 mW is SRAM power. The SRAMs' own
+Liberty views give 5.75 mW of it (``power/instances.tsv`` of the run), and
+the limits file adds a flat 4.0 mW for each 256x64 half and 2.5 mW for each
+256x32 macro, 21 mW in all.
 
-=============================  =====================  =====================
-item                           one 256x128 a bank     two 256x64 a bank
-=============================  =====================  =====================
-footprint                      16.72 x 84.0 um        2 x 16.72 x 42.0 um
-area (LEF)                     1,404.5 um²            1,404.5 um²
-area (Liberty)                 1,375.9 um²            1,376.0 um²
-depth x width                  256 x 128              2 x (256 x 64)
-read latency                   1 cycle                1 cycle
-clock to read data             218 ps (240 derated)   218 ps (240 derated)
-setup and hold on inputs       50 ps and 50 ps        50 ps and 50 ps
-signal pins a bank             267                    278
-power estimate, bank access    no figure given        2 x 4 mW
-macros in the block            16                     32
-=============================  =====================  =====================
+=====================  ========  =========  =========  ==========
+macro                  count     Liberty    added      total
+=====================  ========  =========  =========  ==========
+``fakeram_256x64``     4         4.97 mW    16.0 mW    20.97 mW
+``fakeram7_256x32``    2         0.79 mW    5.0 mW     5.79 mW
+all SRAMs              6         5.75 mW    21.0 mW    26.75 mW
+=====================  ========  =========  =========  ==========
 
-The stack of two halves has the same outline as the old macro, so the
-engine's floorplan does not change: bank A stands on the west edge and bank
-B on the east edge, each with its pins toward the center. Address, write
-enable and clock now drive two macros 42 um apart instead of one, which
-adds a short wire and a second load to each of those nets. The transform
-writes one half at a time, so only that half's clock gate opens and the
-other half draws no clock power; a pursuit access opens both.
+All four halves show the same internal power in the Liberty view,
+1.106 mW each, so the Liberty figure does not show the saving of the
+transform's half-at-a-time writes. The
+plan gave no power figure for the 256x128, so there is nothing measured
+to compare with. The added 21 mW is an estimate and makes up 55% of the
+engine's power, so the engine's power and static drop are estimates too.
 
-Latency
--------
+DRC and pin access at the SRAM edge
+-----------------------------------
 
-The pursuit reads both halves at one address in one cycle, exactly as it
-read the single macro, so the loop from the last read of a pass to the first
-read of the next is unchanged (at most 9 cycles, planned 8), and so is the
-layer period at 2 lanes (about 4,200 cycles against the limit of 4,250).
-The measured figures come from the bench's sustained workload and are in
-the README's table of results.
+The record "DRC at the SRAM edge" follows two classes of marker found by
+the top's run ``top-full-2``, all inside SRAM outlines: 32 M4.S.2 and
+11,114 M4.W.3. The M4.S.2 markers were real. The power grid put M4-M5 via
+pads 24 nm from the router's wires on the pins of the mirrored matrix SRAM,
+where the deck wants 40 nm and the technology LEF lets the router go to
+24 nm. The engine's grid stage now removes every such via (32 of them),
+``make sram-vias`` holds every supply via pad 40 nm clear of the SRAM
+signal pins over the whole engine, and ``engine-pinvia-1`` passed DRC and
+LVS on the new layout. The M4.W.3 markers lie on the via pads over the
+SRAMs, which the top draws without the memories' own bars because the
+SRAMs ship no layout. They stay open in the pending list with a ``tool:``
+reason.
 
-First timing
+The record "DRC windows of the engine" covers the deck's window sampling.
+Four seeded runs of the ``engine-pinvia-1`` layout (``engine-pinvia-1``,
+``engine-pinvia-seed1``, ``engine-drc-seed2``, ``engine-drc-seed3``) passed
+and together covered 103 of the engine's 208 windows, none of them a window
+lying mostly over an SRAM. ``engine-full-7`` passed DRC on its own 42
+windows (0 violations, 38,283 markers in the rules that stock blocks break
+too, not judged) and LVS. The deck has not run over the SRAM windows that
+no seed drew, and ``make sram-vias`` stands in for the one rule that our
+layout had broken there.
+
+Cycle counts
 ------------
 
-The routed engine meets setup by 18.5 ps and hold by 13.3 ps at sign-off
-(runs ``engine-full-3`` and ``engine-full-4``, same layout). Its worst
-setup path lies in the transform's twiddle multiply, not on a read from
-the two halves into the pursuit lanes (flat timing, ``doc/checks.rst``).
-The bench measures a layer period of 4,181 cycles, a loop of 8 cycles and
-a report every 522.62 cycles (``engine-full-4``), so the rebank costs no
-cycle against the plan with the single 256x128 macro.
+The pursuit reads both halves at one address in one cycle, exactly as it
+read the single macro, so the split does not lengthen the loop from the
+last read of a pass to the first read of the next, nor the layer period.
+The bench of ``engine-full-7`` measures on the workload test:
+
+=======================  ===========  ===========
+figure                   measured     goal
+=======================  ===========  ===========
+loop                     8 cycles     at most 9
+layer period             4,181        at most 4,250
+report interval          522.62
+=======================  ===========  ===========
+
+Withdrawn shape
+---------------
+
+``scripts/check_withdrawn.tcl`` fails on any netlist, LEF or DEF that names
+``fakeram_256x128``, also gzipped, on any file named after the shape, and
+on a path that is missing or holds no such file. ``make check-withdrawn``
+runs its self-test and then the check on everything under ``build/``, the
+synthesis netlists, final databases and sign-off copies included.
+``make check-withdrawn-handoff`` runs it on the netlists and LEFs of both
+levels' hand-off views, and then on a copy of the engine's hand-off
+netlist with ``fakeram_256x64`` renamed to the withdrawn shape, which it
+must reject. Both run in ``make signoff``.
+
+We ran the check's steps by hand on the closing views, so that nothing was
+written into ``build/``:
+
+==================================================  ==========================
+command                                             result
+==================================================  ==========================
+``check_withdrawn.tcl --self-test``                 8 passed, 0 failed
+``check_withdrawn.tcl build``                       966 files, none references
+                                                    the shape
+hand-off ``.v`` and ``.lef`` of both levels         4 files, none references
+                                                    the shape
+engine hand-off netlist renamed to the shape        FAIL, 1 of 1 files
+==================================================  ==========================
+
+The top's closing run
+---------------------
+
+The top's closing run ``top-full-3`` ended with SIGNOFF FAIL, and only its
+DRC check failed. The deck ran on 426 of the top's 2,128 windows:
+
+=====================  ================  ================
+rule                   ``top-full-2``    ``top-full-3``
+=====================  ================  ================
+M4.S.2                 32                0
+M4.W.3                 11,114            11,018
+M5.S.2                 0                 2
+=====================  ================  ================
+
+The via fix cleared M4.S.2. M4.W.3 is the class that stays open in the
+pending list with a ``tool:`` reason, but ``top-full-3`` still judged it a
+failure. We have not checked whether its 11,018 markers all lie inside SRAM
+outlines as in ``top-full-2``, nor where the two M5.S.2 markers at
+(299.58, 160.66) and (299.58, 160.69) stand against the engines and their
+SRAMs. The same run passes LVS, setup (+56.2 ps at SS) and hold (+13.6 ps at
+FF), and gives 314.5 mW, each engine counted with the 38.11 mW of
+``engine-full-7``.
+
+Not measured
+------------
+
+The SRAM paths were timed in the engine's functional mode only, since the
+shift mode moves only scan chains. The top's SRAM figures are those of its
+DRC above, and no SRAM path was timed through the top.

@@ -252,28 +252,37 @@ Cells by unit
 ~~~~~~~~~~~~~
 
 The current synthesis gives 44,860 standard cells an engine and 22,264 at
-the top, beside an engine's six SRAMs and the top's eight engines (synthesis
-netlists ``build/chcomp_engine/synth/chcomp_engine.v`` and
-``build/chcomp/synth/chcomp.v``). The netlists are flat and only registers
-keep their unit's name, so every other cell is counted with the unit whose
-registers or SRAMs it feeds, the nearest first, and logic that feeds only
-output ports with the unit that drives it. Logic shared by two units goes to
-one of them, which can move some 300 cells between the small rows.
+the top, beside an engine's six SRAMs and the top's eight engines. Both
+tables below are made by ``make cells-by-unit`` (``scripts/cells_by_unit.py``)
+from the synthesis netlists ``build/chcomp_engine/synth/chcomp_engine.v`` and
+``build/chcomp/synth/chcomp.v``. The netlists are flat and only registers,
+clock gates and SRAMs keep their unit's name, so every other cell is
+counted with the unit whose registers or SRAMs it feeds, the nearest
+first. A cell that feeds two units at the same depth goes to the one that
+most of its loads belong to, and logic that feeds only ports or engines
+goes to the nearest unit that drives it.
+
+The flip-flop counts, the totals and the figures for the FFT stages and
+pursuit lanes match the earlier one-off count exactly. That count broke
+such ties in a way that was not kept, so most cell rows differ from it, by
+up to 116 cells (the matrix buffer wrappers gain 116, engine control loses
+97, the quantizer loses 98 and report format gains 98), and the
+transform's lanes hold 711 more.
 
 =========================================  ======  ==========
 engine unit                                cells   flip-flops
 =========================================  ======  ==========
-transform (``u_transform``)                26,078  4,279
-pursuit (``u_pursuit``)                    11,650  1,866
-result (``u_result``)                      4,096   1,073
-residual bank wrappers (``g_bank``)        1,098   260
-engine control (``u_control``)             1,002   333
-ingest (``u_ingest``)                      694     196
-matrix buffer wrappers (``g_matrix``)      242     66
+transform (``u_transform``)                26,071  4,279
+pursuit (``u_pursuit``)                    11,558  1,866
+result (``u_result``)                      4,116   1,073
+residual bank wrappers (``g_bank``)        1,202   260
+engine control (``u_control``)             905     333
+ingest (``u_ingest``)                      650     196
+matrix buffer wrappers (``g_matrix``)      358     66
 total                                      44,860  8,073
 =========================================  ======  ==========
 
-The transform's two lanes hold 25,045 of its cells. In both lanes together,
+The transform's two lanes hold 25,756 of its cells. In both lanes together,
 the first two FFT stages take 14,756 (``u_stage0`` and ``u_stage1``, with
 their complex multipliers and delay lines), the pre-rotation 3,495
 (``u_rotate``) and the last two stages 4,524. Pursuit's two lanes hold
@@ -282,56 +291,61 @@ their complex multipliers and delay lines), the pre-rotation 3,495
 =========================================  ======  ==========
 top unit                                   cells   flip-flops
 =========================================  ======  ==========
-quantizer (``u_quantizer``)                10,818  1,424
-ingest stages (``g_bus``, four)            3,964   1,096
-result merge (``u_result_merge``)          2,613   839
-report format (``u_report_format``)        1,913   532
-ingest dispatch (``u_ingest_dispatch``)    1,205   321
-status bridge (``u_status_bridge``)        1,005   197
+quantizer (``u_quantizer``)                10,720  1,424
+ingest stages (``g_bus``, four)            3,961   1,096
+result merge (``u_result_merge``)          2,616   839
+report format (``u_report_format``)        2,011   532
+ingest dispatch (``u_ingest_dispatch``)    1,206   321
+status bridge (``u_status_bridge``)        1,006   197
 order FIFO (``u_order_fifo``)              387     88
 APB registers (``u_apb_regs``)             286     73
-configuration fetch (``u_config_fetch``)   64      20
+configuration fetch (``u_config_fetch``)   62      20
 reset synchronizers                        6       4
 a tie cell and two port buffers            3       0
 total                                      22,264  4,594
 =========================================  ======  ==========
 
-Layout then adds cells and replaces a few. The table counts them in the
-routed databases (route stage, ``build/chcomp_engine/route`` and
-``build/chcomp/route``, from which the hand-off views were made) by
-instance name against the synthesis netlists. Fill cells (297,046 in an
-engine and 1,235,599 at the top) are left out.
+The status bridge's count includes the eight registers of ``engine_rst_n``,
+which carry no unit's name.
+
+Layout then adds cells and replaces a few. The same script counts them by
+instance name against the synthesis netlists in the final-stage netlists
+``build/chcomp_engine/final/chcomp_engine.v`` (the layout of sign-off run
+``engine-full-7``) and ``build/chcomp/final/chcomp.v`` (that of
+``top-full-4``). Fill cells (296,837 in an engine and 1,230,518 at the top)
+are left out.
 
 =========================================  ======  ======
 cells                                      engine  top
 =========================================  ======  ======
-synthesized cells kept                     44,564  22,157
-logic remapped by repair                   197     125
-port buffers                               209     276
-repair buffers and inverters               1,461   2,527
+synthesized cells kept                     44,561  22,262
+logic remapped by repair                   166     0
+port buffers                               209     277
+repair buffers and inverters               1,397   2,417
 scan-enable buffer tree                    352     200
 tap cells                                  2,514   14,556
-clock tree buffers                         209     213
-hold buffers                               3,838   1,961
+clock tree buffers                         216     191
+hold buffers                               4,172   3,283
 tie cells                                  1       0
-total                                      53,345  42,015
+total                                      53,588  43,186
 =========================================  ======  ======
 
-Repair removed 296 synthesized cells of an engine and 107 of the top.
-Placement puts in the taps, the scan-enable tree and the first
-repair buffers, and the clock tree and hold buffers come after it. Most hold
-buffers (2,770 of 3,838 in an engine and 1,427 of 1,961 at the top) sit on
-shift paths into scan inputs, which layout times with ``scan_en`` free. The
-top's taps stand every 25 um in every row of its core, also in the channels
-around the engines, so they are three quarters of what layout adds there.
+Repair removed 299 synthesized cells of an engine and 2 of the top.
+Placement puts in the taps, the scan-enable tree and the first repair
+buffers, and the clock tree and hold buffers come after it. Many hold
+buffers (2,849 of 4,172 in an engine and 1,634 of 3,283 at the top) stand
+on shift paths into scan inputs, which layout times with ``scan_en`` free.
+The top's taps stand every 25 um in every row of its core, also in the
+channels around the engines, so they are over two thirds of what layout
+adds there.
 
 The first estimate was 29,000 cells an engine and 10,000 at the top, about
 242,000 in all. The current synthesis gives 8 x 44,860 + 22,264 = 381,144
-cells, 1.57 times the estimate, and the routed databases 8 x 53,345 +
-42,015 = 468,775, 1.94 times. The transform alone nearly fills the
-estimate for a whole engine, and the quantizer alone exceeds the one for
-the top. Layout adds another 19% to an engine, mostly hold buffers, and
-89% to the top, mostly taps.
+cells, 1.57 times the estimate, and the final netlists 8 x 53,588 + 43,186
+= 471,890, 1.95 times. The transform alone nearly fills the estimate for a
+whole engine, and the quantizer alone exceeds the one for the top. Layout
+adds another 19% to an engine, hold buffers the largest part, and 94% to
+the top, mostly taps.
 
 Clocks and resets
 -----------------
