@@ -471,14 +471,14 @@ top's power from a ``--only power`` sign-off run of that layout and the
 engine's from run ``engine-full-3``. The self-test caught every planted
 fault in each run.
 
-==============  ====================  =============  ====================  =============  ===========
-top run         keep-out (um)         proxy (W/mm2)  best (um)             proxy (W/mm2)  keep-out
-==============  ====================  =============  ====================  =============  ===========
-``top-ir-1``    (347.76, 185.49)      0.4422         (302.18, 179.65)      0.4887         -9.50%
-``top-power-2`` (302.18, 179.79)      0.4847         (326.18, 179.65)      0.5020         -3.44%
-``top-power-3`` (318.18, 179.79)      0.5018         (316.18, 189.65)      0.5053         -0.69%
-``top-power-4`` (316.18, 184.65)      0.4920         (318.18, 179.65)      0.4978         -1.17%
-==============  ====================  =============  ====================  =============  ===========
+===============  ====================  =============  ====================  =============  ===========
+top run          keep-out (um)         proxy (W/mm2)  best (um)             proxy (W/mm2)  keep-out
+===============  ====================  =============  ====================  =============  ===========
+``top-ir-1``     (347.76, 185.49)      0.4422         (302.18, 179.65)      0.4887         -9.50%
+``top-power-2``  (302.18, 179.79)      0.4847         (326.18, 179.65)      0.5020         -3.44%
+``top-power-3``  (318.18, 179.79)      0.5018         (316.18, 189.65)      0.5053         -0.69%
+``top-power-4``  (316.18, 184.65)      0.4920         (318.18, 179.65)      0.4978         -1.17%
+===============  ====================  =============  ====================  =============  ===========
 
 In x the keep-out settled within one step of the best position, at 316
 to 318 um. In y it did not settle under the first rule, a center within

@@ -22,8 +22,8 @@ First round
      - covered by
    * - R1
      - The kernel had the opposite sign to the transform. One on-grid path at
-       delay 37 then left 1.24 |c| at delays 36 and 38 after pass 2, and the
-       eight taps came out as 37, 35, 39, 37 with magnitudes up to 1.6 |c|.
+       delay 37 then left 1.24 \|c\| at delays 36 and 38 after pass 2, and the
+       eight taps came out as 37, 35, 39, 37 with magnitudes up to 1.6 \|c\|.
      - serious
      - ``K[D]`` is the transform of a unit path, with the transform's sign,
        in Q2.14 so ``K[0]`` is exactly 1.

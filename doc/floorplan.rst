@@ -337,14 +337,14 @@ four 1.6 um straps, 4 um apart, that fits under the pad. M8 carries the
 current across in bundles of three. The grid generator drops a strap that
 comes within about 2 um of another, which sets the 4 um step.
 
-======  ===========  =========  ==========  ===========================
-layer   width (um)   straps     pitch (um)  use
-======  ===========  =========  ==========  ===========================
-M1, M2  0.018        1          row         rails
-M7      0.544        1          10.8        straps, land on engine M6
-M8      1.6          3, 4 apart 25          bundles
-M9      1.6          4, 4 apart 50          bundles, pins, VSS 25 um off
-======  ===========  =========  ==========  ===========================
+======  ===========  ==========  ==========  ============================
+layer   width (um)   straps      pitch (um)  use
+======  ===========  ==========  ==========  ============================
+M1, M2  0.018        1           row         rails
+M7      0.544        1           10.8        straps, land on engine M6
+M8      1.6          3, 4 apart  25          bundles
+M9      1.6          4, 4 apart  50          bundles, pins, VSS 25 um off
+======  ===========  ==========  ==========  ============================
 
 The bump feed points for the drop run are written from the routed grid by
 ``signoff/bumps.py`` into ``signoff/chcomp.bumps.toml``: three points on

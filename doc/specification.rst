@@ -350,12 +350,12 @@ the top, mostly taps.
 Clocks and resets
 -----------------
 
-======  ===========  =====================================================
-clock   frequency    use
-======  ===========  =====================================================
-clk     1,105.92 MHz engines, dispatch, merge, quantizer, report
-pclk    100 MHz      APB register file
-======  ===========  =====================================================
+======  ============  ====================================================
+clock   frequency     use
+======  ============  ====================================================
+clk     1,105.92 MHz  engines, dispatch, merge, quantizer, report
+pclk    100 MHz       APB register file
+======  ============  ====================================================
 
 Each of ``rst_n`` and ``presetn`` passes a two-stage synchronizer in its own
 domain. Every control flip-flop has a synchronous reset. Datapath registers

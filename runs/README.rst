@@ -288,3 +288,39 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 20,021
+   * - mutants-cg-1, mutants-cg-2, bench-cg-2, test plan
+     - both
+     - bench and mutants with the clock-gate checkers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - engine-full-7, ``engine_signoff.rst``
+     - chcomp_engine
+     - whole sign-off, SIGNOFF PASS
+     - 0 (+0.0153)
+     - 0
+     - +0.0111
+     - none
+     - 0
+     - 20,021
+   * - top-full-3, ``engine_edge.rst``
+     - chcomp
+     - whole sign-off, fails DRC (M5.S.2 at an engine edge)
+     - 0 (+0.0562)
+     - 0
+     - +0.0136
+     - none
+     - 2 M5.S.2, 11,018 M4.W.3 (tool, open)
+     - 206,419
+   * - top-drc-seed1, ``engine_edge.rst``
+     - chcomp
+     - drc with seed 1, layout of top-full-3
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 2 M5.S.2, 9,708 M4.W.3 (tool, open)
+     - 206,419

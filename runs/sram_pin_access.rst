@@ -92,7 +92,12 @@ Results
      - pass (``engine-pinvia-1``, 274 s)
    * - top M4.S.2
      - 32 (``top-full-2``)
-     - TOP_S2
+     - 0 (``top-full-3``, default draw; ``top-drc-seed1``, seed 1)
    * - top M4.W.3
      - 11,114 (``top-full-2``)
-     - TOP_W3, pending with a ``tool:`` reason
+     - 11,018 (``top-full-3``) and 9,708 (``top-drc-seed1``), pending
+       with a ``tool:`` reason
+
+Both top runs of the new engine found a further class, two M5.S.2 markers
+at the north edge of an engine, which has a record of its own (Engine edge
+on M5).

@@ -59,19 +59,19 @@ M8 and M9 bundles and bump feed points, with the keep-out at (318.18,
             fail rule/M4.W.3: 11114 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... stock blocks have none
     SIGNOFF FAIL chcomp (not signed off): 28 passed; failed: drc
 
-==========================  ==============  =========================
-figure                      ``top-full-1``  ``top-full-2``
-==========================  ==============  =========================
-setup slack, func SS        +37.1 ps        +57.4 ps
-hold slack, func FF         +6.7 ps         +7.5 ps
-power (engines at 38.04 mW) not counted     313.85 mW
-static drop, VDD / VSS      6.80% / 6.40%   0.77% / 1.10%
-crossings                   254 unlisted    pass
-coverage, lines / branches  89.7%           99.94% / 99.60%
-mutants                     28/30, 20/20    28/30, 20/20
-levels                      open            pass (``engine-full-5``)
-DRC                         not finished    14,956 markers in 2 rules
-==========================  ==============  =========================
+=============================  ==============  =========================
+figure                         ``top-full-1``  ``top-full-2``
+=============================  ==============  =========================
+setup slack, func SS           +37.1 ps        +57.4 ps
+hold slack, func FF            +6.7 ps         +7.5 ps
+power (engines at 38.04 mW)    not counted     313.85 mW
+static drop, VDD / VSS         6.80% / 6.40%   0.77% / 1.10%
+crossings                      254 unlisted    pass
+coverage, lines / branches     89.7%           99.94% / 99.60%
+mutants                        28/30, 20/20    28/30, 20/20
+levels                         open            pass (``engine-full-5``)
+DRC                            not finished    14,956 markers in 2 rules
+=============================  ==============  =========================
 
 The DRC markers
 ---------------
