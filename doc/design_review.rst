@@ -260,7 +260,8 @@ These cases came from reading the routed levels and their sign-off runs.
        0.1 um of an SRAM signal pin, found by query; each bar keeps at
        least three vias.
      - ``make sram-vias`` (0 pads within 40 nm of a pin, 19 on the old
-       layout); the top's DRC in ``top-full-3`` and ``top-drc-seed1``.
+       layout); no M4.S.2 in the top's DRC of ``top-full-3``,
+       ``top-drc-seed1`` and ``top-full-4``.
    * - L4
      - The SRAMs have no layout, so at the top the same via pads stand
        alone and break M4.W.3 (11,114 markers in ``top-full-2``). Drawing
@@ -308,3 +309,13 @@ These cases came from reading the routed levels and their sign-off runs.
      - The documents follow the repository; one procedure reads the corner
        libraries and one Python module reads the layout files.
      - The repeated-code finder on ``rtl/``, ``flow/`` and ``scripts/``.
+   * - L9
+     - A top wire on M5 ended 30 nm above the end of an engine's M5 strap
+       (two M5.S.2 markers in ``top-full-3`` and ``top-drc-seed1``). The
+       via stacks on the engine's edge rails stand 12 nm past the die edge,
+       the abstract covered 17 nm, and the top's router keeps only 24 nm
+       from a wide cover.
+     - serious
+     - The engine's abstracts grow every obstruction that reaches the
+       south or north edge by 40 nm.
+     - No M5.S.2 in ``top-full-4``.

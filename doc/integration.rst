@@ -348,27 +348,28 @@ bump points above.
 ====================  =================  ===============
 figure                engine             top
 ====================  =================  ===============
-run                   ``engine-full-7``  ``top-full-3``
-total (mW)            38.111             from top-full-3
-internal (mW)         11.712             from top-full-3
-switching (mW)        4.530              from top-full-3
-leakage (mW)          0.870              from top-full-3
-clock network (mW)    1.493              from top-full-3
-sequential (mW)       4.790              from top-full-3
-combinational (mW)    5.074              from top-full-3
-macros (mW)           26.755             from top-full-3
-workload (ns)         19,081.6           from top-full-3
-workload energy (nJ)  727.2              from top-full-3
-static drop, VDD      0.09% (0.615 mV)   from top-full-3
-static drop, VSS      0.10% (0.665 mV)   from top-full-3
+run                   ``engine-full-7``  ``top-full-4``
+total (mW)            38.111             314.472
+internal (mW)         11.712             6.242
+switching (mW)        4.530              3.285
+leakage (mW)          0.870              0.054
+clock network (mW)    1.493              2.155
+sequential (mW)       4.790              5.019
+combinational (mW)    5.074              2.407
+macros (mW)           26.755             304.891
+workload (ns)         19,081.6           19,081.6
+workload energy (nJ)  727.2              6,000.6
+static drop, VDD      0.09% (0.615 mV)   0.91% (6.37 mV)
+static drop, VSS      0.10% (0.665 mV)   0.84% (5.90 mV)
 drop limit            0.5%               2.0%
 ====================  =================  ===============
 
 The engine's figures are those of run ``engine-full-7``, the sign-off of
 the final engine, whose verdict is a pass. Its worst drop on either rail
 is at the low half of residual bank A. The top's come from run
-``top-full-3``, the sign-off of the current top, which had not finished
-when these notes were written, so its cells still name the run.
+``top-full-4``, the whole sign-off of the final top (SIGNOFF OPEN, with only
+the DRC item M4.W.3 open, Known limits). Its worst drop on VDD is at a
+clock buffer at (61.07, 174.15) um and on VSS at ``u_engine4``.
 
 Views
 -----
@@ -463,7 +464,7 @@ DRC rule M4.W.3 at the top
     a kit SRAM as its LEF pins only at the level that instantiates it, so
     at the top the SRAMs inside the engine's GDS are empty, and the M4
     pads of the engine's M4 to M5 vias onto the SRAM supply bars read as
-    stand-alone metal (11,114 markers in run ``top-full-2``, all inside
+    stand-alone metal (11,018 markers in run ``top-full-4``, all inside
     SRAM outlines). Drawing the LEF pins into the engine's GDS instead
     makes the abstract's 24 nm between signal pins and supply bars fail
     M4.S.2 at both levels (run ``try-sram-pins-engine``). ``make
@@ -474,9 +475,9 @@ Equivalence with the RTL
     The sign-off command compares the routed top with the synthesized
     netlist and proves all its compare points (101 outputs, the next
     states, clocks and resets of 4,594 registers and 1,128 macro inputs,
-    run ``top-full-2``), with ``scan_en`` at 0 and without the 34 scan
+    run ``top-full-4``), with ``scan_en`` at 0 and without the 34 scan
     outputs. Its separate comparison of the synthesized netlist with the
-    RTL leaves 417 of 15,011 points, ``u_quantizer.cmax_power`` among them,
+    RTL leaves 411 of 15,011 points, ``u_quantizer.cmax_power`` among them,
     resting on 64 random runs of 20,000 cycles rather than a proof. The
     project's own proof (``make equivalence``, in CI) covers that step, so
     the chain from the RTL to the routed netlist is proved in both steps.

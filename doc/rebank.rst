@@ -222,25 +222,25 @@ engine hand-off netlist renamed to the shape        FAIL, 1 of 1 files
 The top's closing run
 ---------------------
 
-The top's closing run ``top-full-3`` ended with SIGNOFF FAIL, and only its
-DRC check failed. The deck ran on 426 of the top's 2,128 windows:
+The top's closing run ``top-full-4`` ended with SIGNOFF OPEN: 28 checks
+pass, and DRC holds only the item M4.W.3, which stands in the pending list
+with a ``tool:`` reason. The deck ran on 426 of the top's 2,128 windows in
+each run:
 
-=====================  ================  ================
-rule                   ``top-full-2``    ``top-full-3``
-=====================  ================  ================
-M4.S.2                 32                0
-M4.W.3                 11,114            11,018
-M5.S.2                 0                 2
-=====================  ================  ================
+=====================  ================  ================  ================
+rule                   ``top-full-2``    ``top-full-3``    ``top-full-4``
+=====================  ================  ================  ================
+M4.S.2                 32                0                 0
+M4.W.3                 11,114            11,018            11,018
+M5.S.2                 0                 2                 0
+=====================  ================  ================  ================
 
-The via fix cleared M4.S.2. M4.W.3 is the class that stays open in the
-pending list with a ``tool:`` reason, but ``top-full-3`` still judged it a
-failure. We have not checked whether its 11,018 markers all lie inside SRAM
-outlines as in ``top-full-2``, nor where the two M5.S.2 markers at
-(299.58, 160.66) and (299.58, 160.69) stand against the engines and their
-SRAMs. The same run passes LVS, setup (+56.2 ps at SS) and hold (+13.6 ps at
-FF), and gives 314.5 mW, each engine counted with the 38.11 mW of
-``engine-full-7``.
+The via fix cleared M4.S.2, and the grown engine abstract cleared M5.S.2
+(runs record, Engine edge on M5). All 11,018 M4.W.3 markers of
+``top-full-4`` lie inside SRAM outlines, on the pads of the supply vias,
+which stand alone only because the SRAMs have no layout. The same run
+passes LVS, setup (+54.7 ps at SS) and hold (+9.6 ps at FF), and gives
+314.5 mW, each engine counted with the 38.11 mW of ``engine-full-7``.
 
 Not measured
 ------------

@@ -324,3 +324,12 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 2 M5.S.2, 9,708 M4.W.3 (tool, open)
      - 206,419
+   * - top-full-4, ``top_signoff.rst``
+     - chcomp
+     - whole sign-off, SIGNOFF OPEN (only the M4.W.3 item, tool)
+     - 0 (+0.0547)
+     - 0
+     - +0.0096
+     - none
+     - 11,018 M4.W.3 (tool, open)
+     - 206,419

@@ -47,9 +47,18 @@ before, and the ECO found nothing to repair.
 Results
 -------
 
-============================  ==================  ====================
-figure                        before              after
-============================  ==================  ====================
-top M5.S.2, default draw      2 (``top-full-3``)  TOPFULL4
-top M5.S.2, seed 1            2 (``top-drc-seed1``)  SEED1NEW
-============================  ==================  ====================
+=================================  =====================  ==================
+figure                             before                 after
+=================================  =====================  ==================
+top M5.S.2, default draw           2 (``top-full-3``)     0 (``top-full-4``)
+top M5.S.2, seed 1                 2 (``top-drc-seed1``)  not drawn
+=================================  =====================  ==================
+
+A draw with seed 1 on the new layout (``top-drc-seed1-new``) was stopped
+after 56 of its 426 windows to give the whole run the cores, so the new
+top has only the default draw. As a cross-check outside sign-off we
+measured, in the new top's GDS, the spacing between the top's own M3 and
+M5 shapes and those of the eight engines with KLayout's separation check
+at 40 nm: no pair was closer, on either layer. That query was not seen to
+fail on the old layout, whose GDS was overwritten, so it counts only as
+support.

@@ -4,19 +4,19 @@ chcomp,bench_latency_max_cycles,8099
 chcomp,bench_layer_cycles,4181
 chcomp,bench_loop_cycles,8
 chcomp,bench_report_interval_cycles,522.62
-chcomp,cell_area_um2,4088.68
+chcomp,cell_area_um2,4091.15
 chcomp,core_area_um2,206419
 chcomp,die_area_um2,206419
 chcomp,excepted_endpoints,336
 chcomp,exceptions,16
-chcomp,hold_slack_ns,0.013648
+chcomp,hold_slack_ns,0.00964
 chcomp,max_delays_ns,0.9042
 chcomp,period_ns,0.9042
-chcomp,power_mw,314.474
-chcomp,setup_slack_ns,0.056219
+chcomp,power_mw,314.472
+chcomp,setup_slack_ns,0.054699
 chcomp,synth_cells,22264
 chcomp,timed_endpoints,20860
-chcomp,wire_length_um,328207
+chcomp,wire_length_um,328328
 chcomp_engine,bench_latency_cycles,7540.5
 chcomp_engine,bench_latency_max_cycles,8099
 chcomp_engine,bench_layer_cycles,4181

@@ -122,3 +122,65 @@ the 417 points on the routed netlist's check, which was wrong. Flat timing on th
 four sessions (worst setup 17.66 ps inside the engines at SS, worst hold
 7.53 ps at FF, ``make flat-timing``). The first drop run with SRAM power
 alone (``chcomp-sram-drop``, 177.6 mW) read 0.72% on VDD and 1.09% on VSS.
+
+Third and fourth runs
+=====================
+
+Run ``top-full-3`` (10 cores, 76 minutes, ``--record``) judged the top laid
+out again on the engine of ``engine-full-7``, with the corridor reaching
+into the keep-out and the new route, eco and final stages. M4.S.2 was gone
+(``runs/sram_pin_access.rst``), and two M5.S.2 markers at an engine's north
+edge were new (``runs/engine_edge.rst``); a draw with seed 1 on the same
+layout (``top-drc-seed1``) found the same pair::
+
+    FAIL  drc          3 of 5 items passed, 4556 s
+            fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (299.58, 160.66) in chcomp, ...
+            fail rule/M4.W.3: 11018 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+    SIGNOFF FAIL chcomp (not signed off): 28 passed; failed: drc
+
+With the engine's abstract grown at its edges the top was laid out once
+more, and run ``top-full-4`` (10 cores, 61 minutes, ``--record``) gave::
+
+    OPEN  drc          3 of 4 items passed, 3628 s
+            fail rule/M4.W.3: 11018 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN chcomp (not signed off): 28 passed; open: drc
+
+All 11,018 M4.W.3 markers lie inside the SRAM outlines of the engines,
+counted against the engines' placements in the final DEF.
+
+=============================  ================  ================  ================
+figure                         ``top-full-2``    ``top-full-3``    ``top-full-4``
+=============================  ================  ================  ================
+setup slack, func SS           +57.4 ps          +56.2 ps          +54.7 ps
+hold slack, func FF            +7.5 ps           +13.6 ps          +9.6 ps
+power (engines at own run)     313.85 mW         314.47 mW         314.47 mW
+static drop, VDD / VSS         0.77% / 1.10%     0.91% / 0.84%     0.91% / 0.84%
+coverage, lines / branches     99.94% / 99.60%   99.94% / 99.60%   99.94% / 99.60%
+mutants                        28/30, 20/20      29/30, 20/20      29/30, 20/20
+M4.S.2 / M5.S.2 / M4.W.3       32 / 0 / 11,114   0 / 2 / 11,018    0 / 0 / 11,018
+verdict                        FAIL              FAIL              OPEN
+=============================  ================  ================  ================
+
+The final top gives away 2.7 ps of setup against ``top-full-2``; its worst
+setup path runs from the port ``report_ready`` into ``u_report_format``,
+with 54.7 ps left. Hold gained 2.1 ps. Flat timing of ``top-full-4`` with
+``engine-full-7`` passes in all four sessions (``make flat-timing``)::
+
+    flat-timing: func SS: setup 8.82 ps (TNS 0.00), hold 30.38 ps (TNS 0.00), 31 s
+    flat-timing: func FF: setup 252.16 ps (TNS 0.00), hold 9.70 ps (TNS 0.00), 33 s
+    flat-timing: shift SS: setup 321.80 ps (TNS 0.00), hold 30.38 ps (TNS 0.00), 27 s
+    flat-timing: shift FF: setup 623.13 ps (TNS 0.00), hold 9.70 ps (TNS 0.00), 30 s
+
+The worst flat setup, 8.82 ps, lies inside the engines, in the first
+stage's multiplier of the transform, against 15.3 ps for the engine alone
+and 17.66 ps for the earlier pair. So the new pair gives away 8.8 ps of flat
+setup margin, while flat hold rose from 7.53 to 9.70 ps. The keep-out check
+(``make keepout-power``) passes on ``top-full-4``: the keep-out's coolest
+point reads 97.39% of the peak, against the 93% that the hottest area
+asks.
+
+The mutant score counts the extra bench with the clock-gate checkers. By
+the design's own bench alone it is 93.3% of all mutants, and the survivor
+is bit 6 of the status copy of ``LOOP_MAX``, which the gap never reaches
+(test plan, Mutants).
