@@ -241,14 +241,14 @@ These cases came from reading the routed levels and their sign-off runs.
        near the SRAM pin edges where the top found M4.S.2.
      - serious
      - The engine's DRC is drawn with further seeds, each with its own
-       output, and the windows they cover are counted. No draw so far
-       covers a window that lies mostly over an SRAM, so the one fault
+       output, and the windows they cover are counted. Few draws come
+       near the windows that lie mostly over an SRAM, so the one fault
        class found there is held over the whole engine by a check of our
        own.
-     - Four draws cover 103 of 208 windows, all passing (runs
-       ``engine-pinvia-1``, ``engine-pinvia-seed1``, ``engine-drc-seed2``,
-       ``engine-drc-seed3``; runs record, DRC windows of the engine). The
-       other 105 windows were not drawn.
+     - Nine draws cover 137 of 208 windows, all passing (runs
+       ``engine-pinvia-1``, ``engine-pinvia-seed1``, ``engine-drc-seed2``
+       to ``engine-drc-seed8``; runs record, DRC windows of the engine).
+       The other 71 windows were not drawn.
    * - L3
      - M4 pads of the supply vias on the ends of the matrix SRAM's supply
        bars sat 24 nm from the router's wires on the SRAM's signal pins,

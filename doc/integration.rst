@@ -451,10 +451,10 @@ SRAM layout
 DRC windows
     On ASAP7 the sign-off command runs the DRC deck on 10 um windows and,
     on a die of more than 36 windows, only on a fifth of them, drawn by a
-    seed. For the engine, four draws (runs ``engine-pinvia-1``,
-    ``engine-pinvia-seed1``, ``engine-drc-seed2`` and ``engine-drc-seed3``)
-    cover 103 of its 208 windows, and all of them pass. The other 105 were
-    never drawn, 40 of them mostly over an SRAM (runs record, DRC windows
+    seed. For the engine, nine draws (runs ``engine-pinvia-1``,
+    ``engine-pinvia-seed1`` and ``engine-drc-seed2`` to ``engine-drc-seed8``)
+    cover 137 of its 208 windows, and all of them pass. The other 71 were
+    never drawn, 37 of them mostly over an SRAM (runs record, DRC windows
     of the engine). Each top run samples 426 of the top's 2,128 windows
     with its seed. The windows that no run drew are unchecked.
 

@@ -281,7 +281,7 @@ record says otherwise, in ns. Area is the core area in um².
      - 20,021
    * - engine-pinvia-seed1, engine-drc-seed2, engine-drc-seed3, ``drc_windows.rst``
      - chcomp_engine
-     - drc with seeds 1, 2 and 3 (103 of 208 windows with the run above)
+     - drc with seeds 1 to 3 (103 of 208 windows with the run above)
      - n/a
      - n/a
      - n/a
@@ -333,3 +333,12 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 11,018 M4.W.3 (tool, open)
      - 206,419
+   * - engine-drc-seed4 to engine-drc-seed8, ``drc_windows.rst``
+     - chcomp_engine
+     - drc with seeds 4 to 8 (137 of 208 windows with the runs above)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 20,021
