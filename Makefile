@@ -76,15 +76,18 @@ check-bumps: $(BUILD)/chcomp/pdn/chcomp.odb
 
 # sign-off of both levels from a clean checkout, then the project's own checks
 # The engine runs first, since the top's levels check reads its run. Every
-# step runs, and the target fails at the end if any of them failed.
+# step runs, and the target fails at the end if any of them failed. The runs
+# apply the release bars (nothing may be open) and write their figures to
+# runs/signoff.csv; SIGNOFF_FLAGS=--record gives a working run.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?= --release --record
 SIGNOFF_SCRIPTS ?= check-withdrawn check-floorplan check-floorplan-lef check-bumps sram-vias checks flat-timing keepout-power check-handoff check-withdrawn-handoff clock-latency
 .PHONY: signoff signoff-sram-drop
 signoff:
 	$(MAKE) synth views
 	status=0; \
-	signoff run signoff/chcomp_engine.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/chcomp.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/chcomp_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/chcomp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-sram-drop || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	for level in $(LEVELS); do tclsh scripts/cell_share.tcl $(BUILD)/signoff/$$level/layout/final.v || status=1; done; \

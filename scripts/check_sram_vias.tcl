@@ -5,11 +5,14 @@
 # lie wholly on one M4 supply shape of the same net in the SRAM's abstract,
 # where the memory's own bar joins it on silicon. Its pad must also keep the
 # M4 spacing from every SRAM signal pin, since the router's wire ends on the
-# pin. Environment: ODB (a routed engine database), and SELF_TEST=1 to move
-# one via off its bar and another beside a pin first, which must both be
-# reported.
+# pin, and must not be an even multiple of the 24 nm minimum width tall,
+# which the deck forbids for a stand-alone M4 shape (the level above sees
+# the pad without the bar). Environment: ODB (a routed engine database), and
+# SELF_TEST=1 to move one via off its bar, put another beside a pin and
+# make a third 96 nm tall first, which must all be reported.
 
 set m4_spacing 0.040
+set m4_min_width 0.024
 set self_test [expr {[info exists ::env(SELF_TEST)] && $::env(SELF_TEST)}]
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -118,6 +121,24 @@ if {$self_test} {
   lassign [lindex $signal_pins 0] name pin x0 y0 x1 y1
   set gap [expr {round(0.024 * $dbu)}]
   lappend pads [list VDD [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + ($x1 - $x0)}] $y1]
+
+  # a pad as tall as the bar under it, as the grid draws by default
+  set tall -1
+  for {set index [expr {$moved + 1}]} {$index < [llength $pads] && $tall < 0} {incr index} {
+    foreach sram $srams {
+      if {[inside [lrange [lindex $pads $index] 1 4] [lindex $sram 1]]} {
+        set tall $index
+        break
+      }
+    }
+  }
+  if {$tall < 0} {
+    error "sram-vias: self-test found no second via to make tall"
+  }
+  lassign [lindex $pads $tall] net x0 y0 x1 y1
+  set centre [expr {($y0 + $y1) / 2}]
+  set half [expr {round(0.048 * $dbu)}]
+  lset pads $tall [list $net $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}]]
 }
 
 # each pad inside an outline must sit on a shape of its net
@@ -176,6 +197,19 @@ foreach pad $pads {
   }
 }
 
+# no pad inside an outline is an even multiple of the minimum width tall
+set step [expr {round(2 * $m4_min_width * $dbu)}]
+set even {}
+foreach pad $pads {
+  lassign $pad net x0 y0 x1 y1
+  foreach sram $srams {
+    if {[overlaps [list $x0 $y0 $x1 $y1] [lindex $sram 1]] && ($y1 - $y0) % $step == 0} {
+      lappend even "[lindex $sram 0] $net pad [lmap value [lrange $pad 1 4] {format %.3f [expr {double($value) / $dbu}]}]"
+      break
+    }
+  }
+}
+
 if {!$checked} {
   error "sram-vias: no supply via inside any SRAM outline"
 }
@@ -185,14 +219,18 @@ foreach line [lrange $stray 0 19] {
 foreach line [lrange $crowded 0 19] {
   puts "sram-vias: beside a signal pin: $line"
 }
+foreach line [lrange $even 0 19] {
+  puts "sram-vias: even multiple of the minimum width: $line"
+}
 set summary "[llength $stray] of $checked M4-M5 vias inside [llength $srams] SRAM outlines miss their supply bar,\
-  [llength $crowded] pads lie within $m4_spacing um of the [llength $signal_pins] signal pins"
+  [llength $crowded] pads lie within $m4_spacing um of the [llength $signal_pins] signal pins,\
+  [llength $even] pads are an even multiple of $m4_min_width um tall"
 if {$self_test} {
-  if {[llength $stray] != 1 || [llength $crowded] != 1} {
-    error "sram-vias: self-test planted one via off its bar and one beside a pin, and $summary"
+  if {[llength $stray] != 1 || [llength $crowded] != 1 || [llength $even] != 1} {
+    error "sram-vias: self-test planted one via off its bar, one beside a pin and one 96 nm tall, and $summary"
   }
-  puts "sram-vias: self-test passed, both planted vias were reported"
-} elseif {[llength $stray] || [llength $crowded]} {
+  puts "sram-vias: self-test passed, all three planted vias were reported"
+} elseif {[llength $stray] || [llength $crowded] || [llength $even]} {
   error "sram-vias: $summary"
 } else {
   puts "sram-vias: pass, $summary"

@@ -71,6 +71,65 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $removed M4-M5 vias removed beside SRAM signal pins"
 
+# The grid fills each bar-to-strap crossing with its via, so the pads on the
+# SRAM bars come out as tall as the bar (96 nm, two rows of cuts). The
+# SRAMs have no layout: at the top, inside the engine's GDS, those pads stand
+# alone, and 96 nm of M4 is an even multiple of the minimum width. Each such
+# via is redrawn with one row of cuts at the bar's centre and a pad of
+# sram_via_pad_height, wholly on the bar.
+set pad [expr {round($sram_via_pad_height * [$block getDbUnitsPerMicron])}]
+set cut_half [expr {round(0.012 * [$block getDbUnitsPerMicron])}]
+set m4_min [expr {round(0.024 * [$block getDbUnitsPerMicron])}]
+array set single_row {}
+set redrawn 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {[[$via getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      set m4_box ""
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set m4_box $box
+        }
+      }
+      set height [expr {[$m4_box yMax] - [$m4_box yMin]}]
+      if {$height % (2 * $m4_min) != 0} {
+        continue
+      }
+      set name [$via getName]
+      if {![info exists single_row($name)]} {
+        set new_via [odb::dbVia_create $block ${name}_row1]
+        set centre [expr {([$m4_box yMin] + [$m4_box yMax]) / 2}]
+        set half [expr {$pad / 2}]
+        odb::dbBox_create $new_via [$m4_box getTechLayer] [$m4_box xMin] [expr {$centre - $half}] [$m4_box xMax] [expr {$centre + $pad - $half}]
+        set spans {}
+        foreach box [$via getBoxes] {
+          set layer [[$box getTechLayer] getName]
+          if {$layer eq "M5"} {
+            odb::dbBox_create $new_via [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          } elseif {$layer eq "V4" && [list [$box xMin] [$box xMax]] ni $spans} {
+            lappend spans [list [$box xMin] [$box xMax]]
+            odb::dbBox_create $new_via [$box getTechLayer] [$box xMin] [expr {$centre - $cut_half}] [$box xMax] [expr {$centre + $cut_half}]
+          }
+        }
+        set single_row($name) $new_via
+      }
+      lassign [$sbox getViaXY] x y
+      set shape [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $single_row($name) $x $y $shape
+      incr redrawn
+    }
+  }
+}
+puts "pdn: $redrawn M4-M5 vias on SRAM bars redrawn with one row of cuts ([join [array names single_row] {, }])"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

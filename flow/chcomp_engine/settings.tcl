@@ -38,6 +38,10 @@ set m6_spacing 0.096
 set m6_pitch 4.32
 set m6_offset 1.08
 set sram_pin_clearance 0.1
+# M4 pad of the supply vias onto the SRAM bars: one row of cuts, 11 nm of M4
+# above and below it. A level above the engine sees these pads without the
+# bar, and the deck forbids stand-alone M4 of an even multiple of 24 nm.
+set sram_via_pad_height 0.046
 set supply_pin_layer M6
 
 # scan
