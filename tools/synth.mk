@@ -7,11 +7,13 @@ SYNTH_EFFORT ?= medium
 SYNTH_DERATE ?= 0
 SYNTH_SETTINGS = effort $(SYNTH_EFFORT) derate $(SYNTH_DERATE)
 
-# Liberty and abstract of the placed engine, for the top; without them the engine is a plain black box.
+# Liberty and abstract of the placed engine, for the top. They are
+# prerequisites of the top's synthesis, so a clean build places the engine
+# first; the cell counts of the top need the engine's view.
 ENGINE_VIEW ?= $(BUILD)/chcomp_engine/views/chcomp_engine.slow.lib
 ENGINE_VIEW_LEF ?= $(BUILD)/chcomp_engine/views/chcomp_engine.lef
-ENGINE_VIEW_FOUND := $(wildcard $(ENGINE_VIEW))
-ENGINE_VIEW_LEF_FOUND := $(if $(ENGINE_VIEW_FOUND),$(wildcard $(ENGINE_VIEW_LEF)))
+ENGINE_VIEW_FOUND := $(ENGINE_VIEW)
+ENGINE_VIEW_LEF_FOUND := $(ENGINE_VIEW_LEF)
 
 # $(call synth_level,TOP,OUT,FILES,SDC,WORDS,VIEWS)
 # WORDS go to tools/synth.tcl as name value pairs and are part of the stamp, as are the VIEWS files.
