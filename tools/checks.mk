@@ -54,8 +54,8 @@ flat-timing-self-test:
 	$(FLAT_TIMING) --self-test --out $(CHECKS)/flat_timing_self_test
 
 # SRAM supply vias against the SRAMs' own bars, read by laypnr (scripts/check_sram_vias.tcl)
-# It stands in for the top's DRC inside the SRAM outlines, which sees these
-# vias without the memories' metal.
+# The top's DRC sees these vias without the memories' metal, so each pad must
+# be legal on its own as well as lie on its bar.
 ENGINE_ROUTED_ODB ?= $(BUILD)/chcomp_engine/final/chcomp_engine.odb
 
 .PHONY: sram-vias sram-vias-self-test
