@@ -77,11 +77,12 @@ check-bumps: $(BUILD)/chcomp/pdn/chcomp.odb
 # sign-off of both levels from a clean checkout, then the project's own checks
 # The engine runs first, since the top's levels check reads its run. Every
 # step runs, and the target fails at the end if any of them failed. The runs
-# apply the release bars (nothing may be open) and write their figures to
-# runs/signoff.csv; SIGNOFF_FLAGS=--record gives a working run.
+# apply the release bars (nothing may be open) and compare their figures
+# with runs/signoff.csv, which a working run writes first:
+# make signoff SIGNOFF_FLAGS=--record.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_FLAGS ?= --release --record
-SIGNOFF_SCRIPTS ?= check-withdrawn check-floorplan check-floorplan-lef check-bumps sram-vias checks flat-timing keepout-power check-handoff check-withdrawn-handoff clock-latency
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_SCRIPTS ?= check-withdrawn check-floorplan check-floorplan-lef check-bumps sram-vias checks flat-timing keepout-power check-handoff check-withdrawn-handoff clock-latency sram-paths cells-by-unit
 .PHONY: signoff signoff-sram-drop
 signoff:
 	$(MAKE) synth views

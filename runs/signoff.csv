@@ -4,33 +4,33 @@ chcomp,bench_latency_max_cycles,8099
 chcomp,bench_layer_cycles,4181
 chcomp,bench_loop_cycles,8
 chcomp,bench_report_interval_cycles,522.62
-chcomp,cell_area_um2,4091.15
+chcomp,cell_area_um2,4040.51
 chcomp,core_area_um2,206419
 chcomp,die_area_um2,206419
 chcomp,excepted_endpoints,336
 chcomp,exceptions,16
-chcomp,hold_slack_ns,0.00964
+chcomp,hold_slack_ns,0.013658
 chcomp,max_delays_ns,0.9042
 chcomp,period_ns,0.9042
-chcomp,power_mw,314.472
-chcomp,setup_slack_ns,0.054699
+chcomp,power_mw,313.524
+chcomp,setup_slack_ns,0.030588
 chcomp,synth_cells,22264
 chcomp,timed_endpoints,20860
-chcomp,wire_length_um,328328
+chcomp,wire_length_um,325843
 chcomp_engine,bench_latency_cycles,7540.5
 chcomp_engine,bench_latency_max_cycles,8099
 chcomp_engine,bench_layer_cycles,4181
 chcomp_engine,bench_loop_cycles,8
 chcomp_engine,bench_report_interval_cycles,522.62
-chcomp_engine,cell_area_um2,7579.92
+chcomp_engine,cell_area_um2,7576.23
 chcomp_engine,core_area_um2,20021
 chcomp_engine,die_area_um2,20021
 chcomp_engine,excepted_endpoints,0
 chcomp_engine,exceptions,4
-chcomp_engine,hold_slack_ns,0.01112
+chcomp_engine,hold_slack_ns,0.010823
 chcomp_engine,period_ns,0.9042
-chcomp_engine,power_mw,38.1113
-chcomp_engine,setup_slack_ns,0.015299
+chcomp_engine,power_mw,38.001
+chcomp_engine,setup_slack_ns,0.020873
 chcomp_engine,synth_cells,44860
 chcomp_engine,timed_endpoints,33210
-chcomp_engine,wire_length_um,244768
+chcomp_engine,wire_length_um,246171
