@@ -261,20 +261,25 @@ These cases came from reading the routed levels and their sign-off runs.
        least three vias.
      - ``make sram-vias`` (0 pads within 40 nm of a pin, 19 on the old
        layout); no M4.S.2 in the top's DRC of ``top-full-3``,
-       ``top-drc-seed1`` and ``top-full-4``.
+       ``top-drc-seed1``, ``top-full-4``, ``top-full-5`` and
+       ``top-rowvia-seed1``.
    * - L4
      - The SRAMs have no layout, so at the top the same via pads stand
-       alone and break M4.W.3 (11,114 markers in ``top-full-2``). Drawing
-       the SRAMs' LEF pins as metal removes them, but makes the SRAMs
-       leave the sign-off command's black-box treatment, and the
-       abstract's own 24 nm between pins and bars then fails M4.S.2 at
-       both levels (``try-sram-pins-engine``).
+       alone and break M4.W.3 (11,114 markers in ``top-full-2``): each
+       pad was as tall as the 96 nm bar, an even multiple of the M4
+       minimum width. Drawing the SRAMs' LEF pins as metal removes them,
+       but makes the SRAMs leave the sign-off command's black-box
+       treatment, and the abstract's own 24 nm between pins and bars then
+       fails M4.S.2 at both levels (``try-sram-pins-engine``).
      - moderate
-     - The GDS keeps the SRAM cells empty for chip integration to fill.
-       The top's M4.W.3 stays in the pending list with a ``tool:``
-       reason.
-     - ``make sram-vias``: every via in an SRAM outline lies wholly on a
-       supply bar of its own net.
+     - The engine's power grid stage redraws every M4-M5 via whose pad is
+       an even multiple of 24 nm tall with one row of cuts and a 46 nm
+       pad, wholly on the bar. The GDS keeps the SRAM cells empty for chip
+       integration to fill.
+     - ``make sram-vias`` (0 pads of an even multiple of 24 nm, 4,258 on
+       the old layout); M4.W.3 edges of the engine's GDS read without
+       SRAMs from 8,516 to 0; no M4.W.3 marker in the top's DRC of
+       ``top-full-5`` and ``top-rowvia-seed1``.
    * - L5
      - No ECO stage existed, so a late violation could only be mended by
        hand on the routed database.
@@ -318,4 +323,5 @@ These cases came from reading the routed levels and their sign-off runs.
      - serious
      - The engine's abstracts grow every obstruction that reaches the
        south or north edge by 40 nm.
-     - No M5.S.2 in ``top-full-4``.
+     - No M5.S.2 in ``top-full-4``, ``top-full-5`` and
+       ``top-rowvia-seed1``.

@@ -311,29 +311,29 @@ which carry no unit's name.
 Layout then adds cells and replaces a few. The same script counts them by
 instance name against the synthesis netlists in the final-stage netlists
 ``build/chcomp_engine/final/chcomp_engine.v`` (the layout of sign-off run
-``engine-full-7``) and ``build/chcomp/final/chcomp.v`` (that of
-``top-full-4``). Fill cells (296,837 in an engine and 1,230,518 at the top)
+``engine-full-8``) and ``build/chcomp/final/chcomp.v`` (that of
+``top-full-5``). Fill cells (296,793 in an engine and 1,232,340 at the top)
 are left out.
 
 =========================================  ======  ======
 cells                                      engine  top
 =========================================  ======  ======
-synthesized cells kept                     44,561  22,262
-logic remapped by repair                   166     0
-port buffers                               209     277
-repair buffers and inverters               1,397   2,417
+synthesized cells kept                     44,434  22,191
+logic remapped by repair                   317     82
+port buffers                               209     276
+repair buffers and inverters               1,428   2,370
 scan-enable buffer tree                    352     200
 tap cells                                  2,514   14,556
-clock tree buffers                         216     191
-hold buffers                               4,172   3,283
+clock tree buffers                         283     182
+hold buffers                               3,926   3,265
 tie cells                                  1       0
-total                                      53,588  43,186
+total                                      53,464  43,122
 =========================================  ======  ======
 
 Repair removed 299 synthesized cells of an engine and 2 of the top.
 Placement puts in the taps, the scan-enable tree and the first repair
 buffers, and the clock tree and hold buffers come after it. Many hold
-buffers (2,849 of 4,172 in an engine and 1,634 of 3,283 at the top) stand
+buffers (2,911 of 3,926 in an engine and 1,509 of 3,265 at the top) stand
 on shift paths into scan inputs, which layout times with ``scan_en`` free.
 The top's taps stand every 25 um in every row of its core, also in the
 channels around the engines, so they are over two thirds of what layout
@@ -341,8 +341,8 @@ adds there.
 
 The first estimate was 29,000 cells an engine and 10,000 at the top, about
 242,000 in all. The current synthesis gives 8 x 44,860 + 22,264 = 381,144
-cells, 1.57 times the estimate, and the final netlists 8 x 53,588 + 43,186
-= 471,890, 1.95 times. The transform alone nearly fills the estimate for a
+cells, 1.57 times the estimate, and the final netlists 8 x 53,464 + 43,122
+= 470,834, 1.95 times. The transform alone nearly fills the estimate for a
 whole engine, and the quantizer alone exceeds the one for the top. Layout
 adds another 19% to an engine, hold buffers the largest part, and 94% to
 the top, mostly taps.

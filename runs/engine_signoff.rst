@@ -181,3 +181,48 @@ release, it is 96.7% and 85.0%, as before. The two survivors are the reset
 value of ``bank_wr_half``, which no output can show, and a stuck bit of the
 ``buffer_shift`` write, which the bounded check ``make formal-shift``
 catches and the bench does not (test plan, Mutants).
+
+Eighth run: the SRAM vias redrawn
+---------------------------------
+
+Run ``engine-full-8`` (11 cores, 27 minutes, ``--record``) judged the
+engine laid out again from the power grid on, with every M4-M5 via onto an
+SRAM bar redrawn with one row of cuts and a 46 nm pad
+(``runs/sram_pin_access.rst``, M4.W.3: the pads redrawn). The inputs were
+those of commit ``576520d``; a build of that commit from an empty folder
+gave the same GDS, DEF, netlists and views, byte for byte
+(``runs/release.rst``).
+::
+
+    PASS  drc          3 of 3 items passed, 1338 s
+    PASS  mutants      2 of 2 items passed, 1456 s
+    PASS  ir           2 of 2 items passed, 1604 s
+    SIGNOFF PASS chcomp_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ================  ================
+figure                 engine-full-7     engine-full-8
+=====================  ================  ================
+setup slack            +15.3 ps          +20.9 ps
+hold slack             +11.1 ps          +10.8 ps
+power                  38.11 mW          38.00 mW
+static drop, VDD/VSS   0.088% / 0.095%   0.093% / 0.099%
+cell area              7,579.9 um2       7,576.2 um2
+wire length            244,768 um        246,171 um
+coverage, lines        100%              100%
+coverage, branches     99.78%            99.78%
+mutants                29/30, 19/20      29/30, 19/20
+verdict                PASS              PASS
+=====================  ================  ================
+
+Setup gains 5.6 ps and hold gives away 0.3 ps against ``engine-full-7``.
+Against ``engine-full-5`` (+18.5 and +13.3 ps), setup is 2.4 ps better and
+hold 2.5 ps worse; the hold given away is stated here, as it was for
+``engine-full-7``. The worst setup path lies in the
+transform's second stage multiplier (``u_stage1``, ``twiddle_sum[1]`` to
+``k3[26]``), and the worst hold path is a scan shift path at FF, from an
+SRAM read register of ``g_bank[1]`` to the ``SI`` pin of a stage-2 flop.
+The smaller pads change the router's blockage over the SRAMs a little, and
+the placement and routing settled differently from the grid on. Half the
+cuts onto the SRAM bars (one row in place of two on 4,234 of the 4,258
+vias) raise the drop by 0.005 points, at the SRAMs themselves. By the design's own bench alone the mutant score is 96.7% and
+85.0%, with the same two survivors as before.

@@ -63,11 +63,47 @@ metal, on a scratch copy of the streaming script (run
 gone, but the cells then have layout and are no longer black boxes, so the
 abstract's own 24 nm between signal pins and supply bars counted as 20
 M4.S.2 markers in the engine itself. Drawing the metal trades one false
-class for another at both levels. So the GDS keeps the cells empty, the
-top's M4.W.3 stays open in ``signoff/pending`` under a ``tool:`` reason,
-and ``make sram-vias`` stands in for it: every one of the 4,258 M4-M5 vias
-inside the six SRAM outlines lies wholly on a supply bar of its own net in
-the abstract.
+class for another at both levels. So the GDS keeps the cells empty, and
+for a time the top's M4.W.3 stood in ``signoff/pending`` under a ``tool:``
+reason, with ``make sram-vias`` in its place.
+
+M4.W.3: the pads redrawn
+------------------------
+
+The second attempt changes the pads, not the SRAMs. The deck's rule reads
+only the height of a stand-alone M4 shape: 48, 96, 144 nm and so on up to
+480 are forbidden, and any other height from 24 nm up is allowed. We drew
+candidate pads (a 216 nm wide M5 strap, one or two rows of 216 x 24 nm
+cuts) into a small GDS and ran the kit's deck over it outside sign-off:
+the 96 nm pad of two rows gave two M4.W.3 edges, and pads of 24, 46 and
+72 nm with one row, or 120 nm with two, gave no marker of any rule.
+
+The power grid fills each crossing of a bar and a strap with its via, so
+the pad is as tall as the bar: 96 nm, with two rows of cuts
+(``via4_5_216_96_2_1_250_58``, 4,234 vias) or, where a strap only partly
+crosses a bar end, a 140 nm wide pad of one row of two cuts
+(``VIA45_1_2_58_58``, 24 vias). The engine's power grid stage now redraws
+every M4-M5 via whose pad is an even multiple of 24 nm tall: one row of
+cuts at the bar's centre and a pad of 46 nm (the cut and 11 nm of M4 above
+and below it, the deck's enclosure of V4), wholly on the 96 nm bar. In the
+engine the pad merges with the bar as before; at the top it stands alone,
+46 nm tall. Each bar keeps half its cuts, at least three vias a bar, and
+``check_power_grid`` finds both nets connected.
+
+The M4.W.3 rule applied by our own short KLayout script to all M4 of the
+engine's GDS, which holds no SRAM metal, as the top sees it:
+
+=======================================  ========================
+engine GDS                               vertical M4.W.3 edges
+=======================================  ========================
+before (``engine-full-7``'s layout)      8,516 (two for each of 4,258 pads)
+after (the redrawn vias)                 0
+=======================================  ========================
+
+``make sram-vias`` now also holds every pad inside an SRAM outline to a
+height that is not an even multiple of 24 nm; on the old layout it fails
+with 4,258 such pads, and its self-test plants one 96 nm pad among the
+others. The top's M4.W.3 row left ``signoff/pending``, which is now empty.
 
 Results
 -------
@@ -95,9 +131,39 @@ Results
      - 0 (``top-full-3``, default draw; ``top-drc-seed1``, seed 1)
    * - top M4.W.3
      - 11,114 (``top-full-2``)
-     - 11,018 (``top-full-3``) and 9,708 (``top-drc-seed1``), pending
-       with a ``tool:`` reason
+     - 11,018 (``top-full-3``) and 9,708 (``top-drc-seed1``), then
+       pending with a ``tool:`` reason until the pads were redrawn
 
 Both top runs of the new engine found a further class, two M5.S.2 markers
 at the north edge of an engine, which has a record of its own (Engine edge
 on M5).
+
+The redrawn pads, judged by whole runs and seeded draws of the release
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - M4-M5 vias onto SRAM bars with a pad of an even multiple of 24 nm
+       (``make sram-vias``)
+     - 4,258
+     - 0
+   * - M4.W.3 edges of the engine's GDS without SRAM metal (own probe)
+     - 8,516
+     - 0
+   * - engine drc and lvs
+     - pass (``engine-full-7``)
+     - pass (``engine-full-8``, default draw; ``engine-rowvia-seed1`` and
+       further seeds in the record "DRC windows of the engine")
+   * - engine static drop, VDD / VSS
+     - 0.088% / 0.095% (``engine-full-7``)
+     - 0.093% / 0.099% (``engine-full-8``)
+   * - top M4.W.3
+     - 11,018 (``top-full-4``)
+     - 0 (``top-full-5``, default draw; ``top-rowvia-seed1``, seed 1)
+   * - top drc
+     - OPEN (``top-full-4``)
+     - pass (``top-full-5``, ``top-rowvia-seed1``)
