@@ -199,27 +199,28 @@ interface's row and once in the row of all port registers:
 ======  =====  ========================  =====  =====================  =====================  =====================
 level   clock  port registers            count  slow                   typical                fast
 ======  =====  ========================  =====  =====================  =====================  =====================
-top     clk    ``ingest_*``              290    514.6 to 518.4 (3.8)   388.9 to 392.8 (3.9)   316.4 to 320.4 (3.9)
-top     clk    ``report_*``              75     508.8 to 518.6 (9.8)   384.1 to 392.7 (8.7)   311.6 to 319.8 (8.2)
-top     clk    scan bits 0 to 32         66     498.0 to 518.3 (20.4)  370.7 to 392.6 (21.9)  297.2 to 320.2 (23.0)
-top     clk    ``rst_n``                 1      523.0                  392.5                  317.2
-top     clk    all                       430    498.0 to 523.0 (25.0)  370.7 to 392.8 (22.0)  297.2 to 320.4 (23.2)
-top     clk    all, mean                 430    514.2                  388.2                  315.5
-top     pclk   ``apb_*``                 52     260.6 to 272.9 (12.3)  196.6 to 205.5 (8.9)   159.7 to 166.7 (7.0)
-top     pclk   ``presetn``, scan bit 33  2      249.6 to 261.1 (11.5)  191.5 to 198.3 (6.8)   157.6 to 161.9 (4.3)
-top     pclk   all                       54     249.6 to 272.9 (23.3)  191.5 to 205.5 (13.9)  157.6 to 166.7 (9.1)
-top     pclk   all, mean                 54     263.5                  198.8                  161.4
-engine  clk    ``ing_*``                 130    227.7 to 235.1 (7.4)   163.9 to 170.3 (6.5)   127.2 to 133.2 (6.0)
-engine  clk    ``cfg_shift``             3      227.7 to 235.0 (7.3)   163.8 to 170.2 (6.3)   127.1 to 133.0 (5.9)
-engine  clk    ``res_*``                 73     237.4 to 240.1 (2.7)   172.1 to 174.8 (2.6)   135.0 to 137.8 (2.8)
-engine  clk    ``scan_*``                8      228.7 to 232.8 (4.1)   164.8 to 168.5 (3.6)   128.2 to 133.0 (4.8)
-engine  clk    ``rst_n``                 641    227.7 to 258.9 (31.1)  163.9 to 187.7 (23.8)  126.7 to 146.7 (20.0)
-engine  clk    all                       840    227.7 to 258.9 (31.2)  163.8 to 187.7 (23.8)  126.7 to 146.7 (20.0)
-engine  clk    all, mean                 840    238.5                  173.5                  136.4
+top     clk    ``ingest_*``              290    491.6 to 498.3 (6.7)   370.4 to 376.6 (6.3)   300.1 to 306.4 (6.3)
+top     clk    ``report_*``              75     485.1 to 499.5 (14.4)  361.0 to 372.4 (11.4)  288.4 to 298.4 (9.9)
+top     clk    scan bits 0 to 32         66     479.5 to 495.6 (16.0)  356.5 to 374.3 (17.8)  286.0 to 304.4 (18.4)
+top     clk    ``rst_n``                 1      495.5                  375.2                  305.5
+top     clk    all                       430    479.5 to 499.5 (20.0)  356.5 to 376.6 (20.1)  286.0 to 306.4 (20.5)
+top     clk    all, mean                 430    493.3                  371.1                  300.5
+top     pclk   ``apb_*``                 52     265.6 to 278.8 (13.2)  205.0 to 215.1 (10.1)  169.5 to 178.5 (9.0)
+top     pclk   ``presetn``               1      269.3                  209.7                  174.7
+top     pclk   scan bit 33               2      269.3 to 270.2 (0.8)   209.7 to 210.3 (0.6)   174.7 to 175.2 (0.5)
+top     pclk   all                       54     265.6 to 278.8 (13.2)  205.0 to 215.1 (10.1)  169.5 to 178.5 (9.0)
+top     pclk   all, mean                 54     274.7                  212.5                  176.5
+engine  clk    ``ing_*``                 130    234.1 to 236.7 (2.6)   169.3 to 171.5 (2.2)   132.3 to 134.4 (2.1)
+engine  clk    ``cfg_shift``             3      234.9 to 235.4 (0.5)   170.1 to 170.4 (0.3)   133.0 to 133.3 (0.3)
+engine  clk    ``res_*``                 73     239.7 to 241.8 (2.1)   174.6 to 176.4 (1.9)   137.0 to 138.9 (1.9)
+engine  clk    ``scan_*``                8      230.6 to 236.5 (5.9)   166.5 to 171.4 (4.9)   130.5 to 134.2 (3.7)
+engine  clk    ``rst_n``                 1      259.1                  184.3                  141.9
+engine  clk    all                       211    230.6 to 259.1 (28.5)  166.5 to 184.3 (17.8)  130.5 to 141.9 (11.3)
+engine  clk    all, mean                 211    237.5                  172.4                  135.1
 ======  =====  ========================  =====  =====================  =====================  =====================
 
 The figures come from ``make clock-latency`` on the hand-off views of the
-current layout. It runs ``scripts/clock_latency.tcl``, which times each
+release layout (that of ``engine-full-8`` and ``top-full-5``). It runs ``scripts/clock_latency.tcl``, which times each
 level in OpenSTA once per corner with the hand-off netlist, SPEF and
 functional SDC, the kit's cell Liberty of that corner and the SRAMs'
 typical Liberty, and for the top the engine's hand-off Liberty of that
@@ -227,11 +228,11 @@ corner. The top's session sees an engine as a timing model, which stops
 at the engine's ``clk`` pin, so the registers of scan chains 0 to 31 lie
 beyond what it reports. The script adds the engine's own insertion delay
 to those registers, from the engine's session of the same corner, to the
-top's arrival at the engine's ``clk`` pin (269.3 to 271.5 ps at slow,
-205.9 to 207.4 at typical, 169.0 to 170.5 at fast). The top's tree reaches
-the engines about 250 ps earlier than its own registers, which the
+top's arrival at the engine's ``clk`` pin (248.9 to 257.1 ps at slow,
+190.0 to 200.7 at typical, 155.4 to 167.4 at fast). The top's tree reaches
+the engines about 240 ps earlier than its own registers, which the
 engines' trees make up, so the top's clock skew at its port registers
-stays near 25 ps. The script fails on a missing view, a session that
+stays near 20 ps. The script fails on a missing view, a session that
 reports an error or does not finish, and any line of its report section
 that it cannot read. Its self-test (``make clock-latency-self-test``)
 feeds it a made-up report section, a garbled and a cut-off copy of it, and
@@ -348,28 +349,29 @@ bump points above.
 ====================  =================  ===============
 figure                engine             top
 ====================  =================  ===============
-run                   ``engine-full-7``  ``top-full-4``
-total (mW)            38.111             314.472
-internal (mW)         11.712             6.242
-switching (mW)        4.530              3.285
-leakage (mW)          0.870              0.054
-clock network (mW)    1.493              2.155
-sequential (mW)       4.790              5.019
-combinational (mW)    5.074              2.407
-macros (mW)           26.755             304.891
+run                   ``engine-full-8``  ``top-full-5``
+total (mW)            38.001             313.524
+internal (mW)         11.591             6.231
+switching (mW)        4.541              3.255
+leakage (mW)          0.869              0.031
+clock network (mW)    1.428              2.130
+sequential (mW)       4.798              5.028
+combinational (mW)    5.021              2.359
+macros (mW)           26.755             304.008
 workload (ns)         19,081.6           19,081.6
-workload energy (nJ)  727.2              6,000.6
-static drop, VDD      0.09% (0.615 mV)   0.91% (6.37 mV)
-static drop, VSS      0.10% (0.665 mV)   0.84% (5.90 mV)
+workload energy (nJ)  725.1              5,982.6
+static drop, VDD      0.09% (0.649 mV)   0.79% (5.54 mV)
+static drop, VSS      0.10% (0.696 mV)   1.01% (7.04 mV)
 drop limit            0.5%               2.0%
 ====================  =================  ===============
 
-The engine's figures are those of run ``engine-full-7``, the sign-off of
-the final engine, whose verdict is a pass. Its worst drop on either rail
-is at the low half of residual bank A. The top's come from run
-``top-full-4``, the whole sign-off of the final top (SIGNOFF OPEN, with only
-the DRC item M4.W.3 open, Known limits). Its worst drop on VDD is at a
-clock buffer at (61.07, 174.15) um and on VSS at ``u_engine4``.
+The engine's figures are those of run ``engine-full-8``, the sign-off of
+the release engine, whose verdict is a pass. Its worst drop is at the high
+half of residual bank A on VDD and at its low half on VSS. The top's come
+from run ``top-full-5``, the sign-off of the release top (SIGNOFF PASS).
+Its worst drop on both rails is at ``u_report_format``'s ``pending_gap``
+registers, at about (302, 194) um beside the keep-out. The release run
+repeats both (``runs/release.rst``).
 
 Views
 -----
@@ -451,33 +453,32 @@ SRAM layout
 DRC windows
     On ASAP7 the sign-off command runs the DRC deck on 10 um windows and,
     on a die of more than 36 windows, only on a fifth of them, drawn by a
-    seed. For the engine, nine draws (runs ``engine-pinvia-1``,
-    ``engine-pinvia-seed1`` and ``engine-drc-seed2`` to ``engine-drc-seed8``)
-    cover 137 of its 208 windows, and all of them pass. The other 71 were
-    never drawn, 37 of them mostly over an SRAM (runs record, DRC windows
-    of the engine). Each top run samples 426 of the top's 2,128 windows
-    with its seed. The windows that no run drew are unchecked.
+    seed. On the release layout the engine's draws (the default one of
+    ``engine-full-8`` and seeds 1 to 6, 13 and 14) cover 140 of its 208
+    windows, and all of them pass; windows lying mostly over an SRAM come
+    up rarely in the draw (runs record, DRC windows of the engine). The
+    top's draws with the default seed (``top-full-5``) and seed 1
+    (``top-rowvia-seed1``) cover 426 of its 2,128 windows each, and both
+    pass. The windows that no run drew are unchecked.
 
-DRC rule M4.W.3 at the top
-    The top's DRC item ``rule/M4.W.3`` is open, and it stands on the
-    sign-off's pending list with a tool reason. The sign-off command draws
-    a kit SRAM as its LEF pins only at the level that instantiates it, so
-    at the top the SRAMs inside the engine's GDS are empty, and the M4
-    pads of the engine's M4 to M5 vias onto the SRAM supply bars read as
-    stand-alone metal (11,018 markers in run ``top-full-4``, all inside
-    SRAM outlines). Drawing the LEF pins into the engine's GDS instead
-    makes the abstract's 24 nm between signal pins and supply bars fail
-    M4.S.2 at both levels (run ``try-sram-pins-engine``). ``make
-    sram-vias`` stands in for the rule: it checks that every such via lies
-    wholly on a supply bar of its own net, clear of the signal pins.
+Supply vias onto the SRAMs
+    The engine's M4 to M5 vias onto the SRAM supply bars have one row of
+    cuts and a 46 nm M4 pad centred on the 96 nm bar. With the SRAM cells
+    empty, the top's DRC sees these pads on their own, and a pad as tall
+    as the bar would break M4.W.3 (an even multiple of the 24 nm minimum
+    width; 11,018 markers in run ``top-full-4`` before the pads were
+    redrawn). Once the memories' layout fills the cells, each pad lies
+    wholly on its bar; ``make sram-vias`` checks that for every via, and
+    that each pad keeps 40 nm from the SRAM signal pins. The top's DRC
+    has no M4.W.3 marker in runs ``top-full-5`` and ``top-rowvia-seed1``.
 
 Equivalence with the RTL
     The sign-off command compares the routed top with the synthesized
     netlist and proves all its compare points (101 outputs, the next
     states, clocks and resets of 4,594 registers and 1,128 macro inputs,
-    run ``top-full-4``), with ``scan_en`` at 0 and without the 34 scan
+    run ``top-full-5``), with ``scan_en`` at 0 and without the 34 scan
     outputs. Its separate comparison of the synthesized netlist with the
-    RTL leaves 411 of 15,011 points, ``u_quantizer.cmax_power`` among them,
+    RTL leaves 418 of 15,011 points, ``u_quantizer.cmax_power`` among them,
     resting on 64 random runs of 20,000 cycles rather than a proof. The
     project's own proof (``make equivalence``, in CI) covers that step, so
     the chain from the RTL to the routed netlist is proved in both steps.

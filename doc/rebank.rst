@@ -11,10 +11,11 @@ without the withdrawn shape's files and leaves it out of the kit's macro
 list (``scripts/trim_kit.tcl``, run by ``make kit``). The matrix buffers
 were planned as ``fakeram7_256x32`` and stay so.
 
-This record compares the closing layout of the engine with the plan. The
-engine's figures come from its sign-off run ``engine-full-7`` (SIGNOFF PASS,
-commit ``ab077db``) and from the hand-off views and final database made
-from the same layout. The plan was never laid out, so its column holds
+This record compares the release layout of the engine with the plan. The
+engine's figures come from its sign-off run ``engine-full-8`` (SIGNOFF PASS,
+commit ``576520d``) and from the hand-off views and final database made
+from the same layout, which a build from an empty folder repeats byte for
+byte (``runs/release.rst``). The plan was never laid out, so its column holds
 figures from the kit's views only.
 
 Macros and area
@@ -34,7 +35,7 @@ macros in the block            32                     48
 macro area in the block        28,089.6 um²           28,089.6 um²
 =============================  =====================  =====================
 
-Run ``engine-full-7`` reports ``macro_area_um2`` = 3,511.2, which is
+Run ``engine-full-8`` reports ``macro_area_um2`` = 3,511.2, which is
 4 x 702.24 + 2 x 351.12 um². A bank's two halves stand 2.16 um apart, so a
 stack is 86.16 um tall against 84.0 um for the old macro. A bank has 278
 signal pins instead of 267, because address, write enable, chip enable and
@@ -45,16 +46,16 @@ Outline and utilization
 -----------------------
 
 =============================  =====================  =====================
-figure (``engine-full-7``)     value                  goal
+figure (``engine-full-8``)     value                  goal
 =============================  =====================  =====================
 die                            128.736 x 155.52 um
 die area                       20,021.0 um²           at most 20,120 um²
-utilization                    55.76%
-placed cells                   51,074
-cell area                      7,579.9 um²
+utilization                    55.75%
+placed cells                   50,950
+cell area                      7,576.2 um²
 =============================  =====================  =====================
 
-The goals check of ``engine-full-7`` passes with ``die_area_um2`` = 20,021.
+The goals check of ``engine-full-8`` passes with ``die_area_um2`` = 20,021.
 The outline is the one that the floorplan derives from the cell, tap and
 macro area at 53%. The extra 2.16 um of each bank stack fits within the
 west and east edges, which are 155.52 um tall, so the outline does not
@@ -78,58 +79,63 @@ corners. Slack is in ps.
 =======  ===========  ===========  ========  ==================================
 corner   check        sign-off     hand-off  worst path
 =======  ===========  ===========  ========  ==================================
-SS       setup, into  156.7        147.0     ``u_control.buffer_state[2]`` to
-                                             ``g_matrix[1]`` ``addr_in[4]``
-SS       hold, into   96.2         102.2     ``u_ingest.write_data[3]`` to
+SS       setup, into  111.1        100.9     ``u_control.transform_bank[0]``
+                                             to ``g_bank[0]`` low half
+                                             ``wd_in[21]``
+SS       hold, into   90.4         95.3      ``u_ingest.write_data[3]`` to
                                              ``g_matrix[1]`` ``wd_in[3]``
-SS       setup, out                521.5     ``g_bank[1]`` low half
-                                             ``rd_out[43]`` to its register
-SS       hold, out                 200.9     ``g_matrix[1]`` ``rd_out[31]``
+SS       setup, out                506.7     ``g_bank[1]`` high half
+                                             ``rd_out[41]`` to its register
+SS       hold, out                 186.0     ``g_matrix[0]`` ``rd_out[4]``
                                              to its register
-FF       setup, into  492.9        487.5     ``u_control.buffer_state[3]`` to
-                                             ``g_matrix[1]`` ``addr_in[4]``
-FF       hold, into   18.4         21.6      ``u_transform`` lane 1
-                                             ``result[5]`` to ``g_bank[1]``
-                                             low half ``wd_in[5]``
-FF       setup, out                562.8     ``g_matrix[0]`` ``rd_out[0]``
+FF       setup, into  490.0        484.7     ``u_control.transform_bank[0]``
+                                             to ``g_bank[0]`` low half
+                                             ``wd_in[20]``
+FF       hold, into   20.0         21.2      ``u_pursuit.history[0]`` to
+                                             ``g_bank[1]`` low half
+                                             ``wd_in[32]``
+FF       setup, out                560.1     ``g_matrix[0]`` ``rd_out[5]``
                                              to its register
-FF       hold, out                 200.0     ``g_bank[0]`` high half
-                                             ``rd_out[25]`` to its register
+FF       hold, out                 194.1     ``g_bank[1]`` low half
+                                             ``rd_out[28]`` to its register
 =======  ===========  ===========  ========  ==================================
 
-The sign-off column is run ``engine-full-7``. Both sources find the same
-paths into the SRAMs and agree within 10 ps. They differ because sign-off
+The sign-off column is run ``engine-full-8``. Both sources find the same
+paths into the SRAMs and agree within 11 ps. They differ because sign-off
 extracts the wires itself and reads the project's constraints, while the
 hand-off views carry the layout tool's extraction and resolved SDC. Reads
 out of the SRAMs go into the wrappers' read registers and have hundreds of
 ps to spare either way. The
-worst paths of the whole engine lie elsewhere: setup +15.3 ps at SS in the
-transform's ``u_stage2`` and hold +11.1 ps at FF from ``res_ready``. The
+worst paths of the whole engine lie elsewhere: setup +20.9 ps at SS in the
+transform's ``u_stage1`` and hold +10.8 ps at FF on a scan shift path. The
 tightest SRAM path is the hold of a residual bank's write data at FF,
-18.4 ps, 7.2 ps above the engine's worst hold path.
+20.0 ps, 9.2 ps above the engine's worst hold path. The SS setup into the
+banks' write data fell from 156.7 ps (``engine-full-7``, at a matrix
+address pin) to 111.1 ps, now on a bank's write data, selected by the
+control's ``transform_bank`` register, and still leaves over 100 ps.
 
 Hold buffers at the SRAM inputs
 -------------------------------
 
 The engine's final netlist (``build/chcomp_engine/final/chcomp_engine.v``,
-the layout that ``engine-full-7`` signed off) holds 4,172 buffers named by
+the layout that ``engine-full-8`` signed off) holds 3,926 buffers named by
 hold repair. ``make BUILD=<scratch> CELLS_BY_UNIT_NETLISTS=build
 cells-by-unit`` walks back from every SRAM input pin
-through the cells that hold repair named, and finds 669 of them in the
-chains in front of 212 SRAM input pins, about three a pin. Of the others,
-2,849 stand in front of scan inputs and 654 elsewhere.
+through the cells that hold repair named, and finds 475 of them in the
+chains in front of 174 SRAM input pins, under three a pin. Of the others,
+2,911 stand in front of scan inputs and 540 elsewhere.
 
 The floorplan keeps a strip along each SRAM's pin edge for about five
 buffers an input (floorplan document, Room for hold buffers), 1,930 for the
 six SRAMs. That room was sized when the SRAMs were clocked 100 to 117 ps
 after the registers. Since the SRAM clock gates became ICGx5 the SRAMs land
 11 to 23 ps after them (record "Engine clock tree, routing and GDS", SRAM
-clocks), and a third of the room is used.
+clocks), and a quarter of the room is used.
 
 SRAM power
 ----------
 
-The power check of ``engine-full-7`` gives 38.11 mW for the engine on the
+The power check of ``engine-full-8`` gives 38.00 mW for the engine on the
 workload test at TT, of which 26.75 mW is SRAM power. The SRAMs' own
 Liberty views give 5.75 mW of it (``power/instances.tsv`` of the run), and
 the limits file adds a flat 4.0 mW for each 256x64 half and 2.5 mW for each
@@ -158,23 +164,22 @@ the top's run ``top-full-2``, all inside SRAM outlines: 32 M4.S.2 and
 11,114 M4.W.3. The M4.S.2 markers were real. The power grid put M4-M5 via
 pads 24 nm from the router's wires on the pins of the mirrored matrix SRAM,
 where the deck wants 40 nm and the technology LEF lets the router go to
-24 nm. The engine's grid stage now removes every such via (32 of them),
-``make sram-vias`` holds every supply via pad 40 nm clear of the SRAM
-signal pins over the whole engine, and ``engine-pinvia-1`` passed DRC and
-LVS on the new layout. The M4.W.3 markers lie on the via pads over the
-SRAMs, which the top draws without the memories' own bars because the
-SRAMs ship no layout. They stay open in the pending list with a ``tool:``
-reason.
+24 nm. The engine's grid stage now removes every such via (32 of them).
+The M4.W.3 markers lay on the via pads over the SRAMs, which the top draws
+without the memories' own bars because the SRAMs ship no layout: each pad
+was as tall as its 96 nm bar, an even multiple of the 24 nm minimum width.
+The grid stage now redraws those 4,258 vias with one row of cuts and a
+46 nm pad, wholly on the bar. ``make sram-vias`` holds every supply via
+pad over the whole engine on its bar, 40 nm clear of the SRAM signal pins,
+and to a height that is not an even multiple of 24 nm.
 
-The record "DRC windows of the engine" covers the deck's window sampling.
-Four seeded runs of the ``engine-pinvia-1`` layout (``engine-pinvia-1``,
-``engine-pinvia-seed1``, ``engine-drc-seed2``, ``engine-drc-seed3``) passed
-and together covered 103 of the engine's 208 windows, none of them a window
-lying mostly over an SRAM. ``engine-full-7`` passed DRC on its own 42
-windows (0 violations, 38,283 markers in the rules that stock blocks break
-too, not judged) and LVS. The deck has not run over the SRAM windows that
-no seed drew, and ``make sram-vias`` stands in for the one rule that our
-layout had broken there.
+``engine-full-8`` passed DRC on its 42 windows (0 violations, 38,966
+markers in the rules that stock blocks break too, not judged) and LVS. The
+top's ``top-full-5`` and its seed-1 draw ``top-rowvia-seed1`` have no
+M4.W.3 marker and pass DRC. The record "DRC windows of the engine" lists
+the seeds drawn on the release layout and the windows they cover; the
+windows that lie mostly over an SRAM come up rarely in the draw, and the
+deck has not run over the windows that no seed drew.
 
 Cycle counts
 ------------
@@ -182,7 +187,7 @@ Cycle counts
 The pursuit reads both halves at one address in one cycle, exactly as it
 read the single macro, so the split does not lengthen the loop from the
 last read of a pass to the first read of the next, nor the layer period.
-The bench of ``engine-full-7`` measures on the workload test:
+The bench of ``engine-full-8`` measures on the workload test:
 
 =======================  ===========  ===========
 figure                   measured     goal
@@ -205,42 +210,38 @@ levels' hand-off views, and then on a copy of the engine's hand-off
 netlist with ``fakeram_256x64`` renamed to the withdrawn shape, which it
 must reject. Both run in ``make signoff``.
 
-We ran the check's steps by hand on the closing views, so that nothing was
-written into ``build/``:
+The release run (``make signoff`` from a clean checkout, ``runs/release.rst``)
+ran both, on everything it had built:
 
 ==================================================  ==========================
 command                                             result
 ==================================================  ==========================
 ``check_withdrawn.tcl --self-test``                 8 passed, 0 failed
-``check_withdrawn.tcl build``                       966 files, none references
+``check_withdrawn.tcl build``                       198 files, none references
                                                     the shape
 hand-off ``.v`` and ``.lef`` of both levels         4 files, none references
                                                     the shape
-engine hand-off netlist renamed to the shape        FAIL, 1 of 1 files
+engine hand-off netlist renamed to the shape        FAIL, as it must
 ==================================================  ==========================
 
-The top's closing run
+The top's release run
 ---------------------
 
-The top's closing run ``top-full-4`` ended with SIGNOFF OPEN: 28 checks
-pass, and DRC holds only the item M4.W.3, which stands in the pending list
-with a ``tool:`` reason. The deck ran on 426 of the top's 2,128 windows in
-each run:
+The top's run ``top-full-5`` gives SIGNOFF PASS, on 426 of the top's 2,128
+windows, and its seed-1 draw passes too:
 
-=====================  ================  ================  ================
-rule                   ``top-full-2``    ``top-full-3``    ``top-full-4``
-=====================  ================  ================  ================
-M4.S.2                 32                0                 0
-M4.W.3                 11,114            11,018            11,018
-M5.S.2                 0                 2                 0
-=====================  ================  ================  ================
+=====================  ================  ================  ================  ==================
+rule                   ``top-full-2``    ``top-full-3``    ``top-full-4``    ``top-full-5``
+=====================  ================  ================  ================  ==================
+M4.S.2                 32                0                 0                 0
+M4.W.3                 11,114            11,018            11,018            0
+M5.S.2                 0                 2                 0                 0
+=====================  ================  ================  ================  ==================
 
-The via fix cleared M4.S.2, and the grown engine abstract cleared M5.S.2
-(runs record, Engine edge on M5). All 11,018 M4.W.3 markers of
-``top-full-4`` lie inside SRAM outlines, on the pads of the supply vias,
-which stand alone only because the SRAMs have no layout. The same run
-passes LVS, setup (+54.7 ps at SS) and hold (+9.6 ps at FF), and gives
-314.5 mW, each engine counted with the 38.11 mW of ``engine-full-7``.
+The via removal cleared M4.S.2, the grown engine abstract cleared M5.S.2
+(runs record, Engine edge on M5), and the redrawn pads cleared M4.W.3. The
+same run passes LVS, setup (+30.6 ps at SS) and hold (+13.7 ps at FF), and
+gives 313.5 mW, each engine counted with the 38.00 mW of ``engine-full-8``.
 
 Not measured
 ------------

@@ -635,7 +635,9 @@ The last whole runs, ``engine-full-5`` and ``top-full-2``, drew the same
 mutants as the runs above and left six survivors. The clock-gate checks of
 the second bench (see Clock gates) catch three of them. Sign-off counts
 those for its mutant check, but a release counts the main bench alone, and
-there the three still survive.
+there the three still survive. The release run (``runs/release.rst``), on
+the same draw, counts 29 of 30 and 17 of 20 at the engine and 28 of 30 and
+20 of 20 at the top, above the bars of 26 of 30 and 14 of 20.
 
 .. list-table::
    :header-rows: 1

@@ -342,3 +342,50 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 20,021
+   * - engine-full-8, ``engine_signoff.rst``
+     - chcomp_engine
+     - whole sign-off on the redrawn SRAM vias, SIGNOFF PASS
+     - 0 (+0.0209)
+     - 0
+     - +0.0108
+     - none
+     - 0
+     - 20,021
+   * - top-full-5, ``top_signoff.rst``
+     - chcomp
+     - whole sign-off on the redrawn SRAM vias, SIGNOFF PASS
+     - 0 (+0.0306)
+     - 0
+     - +0.0137
+     - none
+     - 0
+     - 206,419
+   * - top-rowvia-seed1, ``drc_windows.rst``
+     - chcomp
+     - drc with seed 1, layout of top-full-5
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 206,419
+   * - engine-rowvia-seed1 to 6, 13 and 14, ``drc_windows.rst``
+     - chcomp_engine
+     - drc with seeds 1 to 6, 13 and 14, layout of engine-full-8 (140 of
+       208 windows with its default draw)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 20,021
+   * - release, ``release.rst``
+     - both
+     - ``make signoff`` from a clean checkout at ``7a3c713``, release bars:
+       SIGNOFF PASS at both levels, exit 0 in 168 minutes
+     - 0 (+0.0209 / +0.0306)
+     - 0
+     - +0.0108 / +0.0137
+     - none
+     - 0
+     - 20,021 / 206,419

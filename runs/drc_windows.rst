@@ -49,3 +49,40 @@ own had broken there (M4.S.2 between supply via pads and the wires on the
 SRAM pins) is held over the whole engine by ``make sram-vias``, which
 checks every supply via pad in every SRAM outline against every SRAM signal
 pin. The deck itself has not run over the 71 windows that no seed drew.
+
+The release layout
+------------------
+
+The redrawn SRAM vias (``runs/sram_pin_access.rst``, M4.W.3: the pads
+redrawn) gave a new engine layout, so the draws above describe the layout
+before it. On the release layout we drew the engine with the default seed
+(``engine-full-8``, and the release run, which draws the same windows) and
+with seeds 1 to 6, 13 and 14, each ``--only drc`` with its own ``--out``
+on 2 cores, two at a time, while the whole runs went on::
+
+    drc-windows: engine-full-8: 42 windows, 42 new, 42 of 208 so far
+    drc-windows: engine-rowvia-seed1: 42 windows, 26 new, 68 of 208 so far
+    drc-windows: engine-rowvia-seed2: 42 windows, 22 new, 90 of 208 so far
+    drc-windows: engine-rowvia-seed3: 42 windows, 14 new, 104 of 208 so far
+    drc-windows: engine-rowvia-seed4: 42 windows, 10 new, 114 of 208 so far
+    drc-windows: engine-rowvia-seed5: 42 windows, 11 new, 125 of 208 so far
+    drc-windows: engine-rowvia-seed13: 42 windows, 9 new, 134 of 208 so far
+    drc-windows: engine-rowvia-seed14: 42 windows, 3 new, 137 of 208 so far
+    drc-windows: engine-rowvia-seed6: 42 windows, 3 new, 140 of 208 so far
+
+All nine draws pass, with no marker outside the rules that stock blocks
+break too, and together they cover 140 of the 208 windows, three more than
+the nine draws of the layout before. A seed took 30 to 40 minutes on 2 cores
+beside the release run, and the later seeds again added only 3 to 11
+windows each. Seed 15 was still running when this record was written and
+is not counted. The other 68 windows were not drawn on the release
+layout; the engine's DRC is therefore not drawn over every
+window.
+
+The top was drawn on the release layout with the default seed
+(``top-full-5``, and the release run) and with seed 1
+(``top-rowvia-seed1``, 124 minutes on 4 cores), 426 of its 2,128 windows
+each, and both pass with no marker outside the rules that stock blocks
+break too. A seed-2 draw (``top-rowvia-seed2``, on 3 cores) had checked
+383 of its 426 windows when this record was written, so it has no verdict
+and is not counted.

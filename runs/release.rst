@@ -1,0 +1,146 @@
+Release run from a clean checkout
+=================================
+
+The release is judged by ``make signoff`` run once, as one target, in a
+fresh clone of the repository whose ``build/`` links to an empty folder.
+The thread counts are those the makefiles pin (4 for layout, 6 for
+detailed routing and the ECO, 2 for synthesis and the scripts), and
+``SIGNOFF_JOBS=10`` gives each sign-off run 10 cores. The target builds
+both levels from synthesis to GDS and the hand-off views, runs the sign-off
+of the engine and then of the top with the release bars, the top's drop
+run with the SRAMs' estimated power, and the project's own checks.
+
+Attempts before the release run
+-------------------------------
+
+===========  ==============================================================
+commit       what stopped it, and the fix
+===========  ==============================================================
+``6981e06``  The top was synthesized before the engine was placed, and
+             its cell count stopped on the unknown engine module. In a
+             built tree the placed engine's views were always there, and
+             CI places the engine before it synthesizes the top, so
+             neither had shown it. The placed engine's views are now
+             prerequisites of the top's synthesis (``576520d``).
+``576520d``  Synthesis, layout and views of both levels ran from the empty
+             folder in 11.5 minutes. Every file that sign-off reads came
+             out equal, byte for byte, to the working tree's build of the
+             same commit (below). The sign-off command then refused
+             ``--release`` together with ``--record``: a release compares
+             its figures with ``runs/signoff.csv``, which a run of its own
+             must write first. ``make signoff`` now applies ``--release``
+             alone, and the record comes from the working runs
+             ``engine-full-8`` and ``top-full-5`` of the same layout.
+===========  ==============================================================
+
+Files of the build from an empty folder at ``576520d`` against the working
+tree's build, by the first 16 digits of their SHA-256:
+
+==========================================  ====================  ============
+file                                        SHA-256               working tree
+==========================================  ====================  ============
+``chcomp_engine/synth/chcomp_engine.v``     ``02754eea96c5cb66``  equal
+``chcomp/synth/chcomp.v``                   ``ad6142b271f60455``  equal
+``chcomp_engine/final/chcomp_engine.def``   ``6f698cfecf17bba7``  equal
+``chcomp/final/chcomp.def``                 ``91a7453eb78b13ee``  equal
+``chcomp_engine/gds/chcomp_engine.gds``     ``21b20026b462f109``  equal
+``chcomp/gds/chcomp.gds``                   ``197a30370b1411df``  equal
+``chcomp_engine/views/...routed.slow.lib``  ``d665c263f78ebb18``  equal
+==========================================  ====================  ============
+
+``make views`` from the empty folder wrote these hand-off files, the same
+set for each level (``build/handoff/chcomp_engine/chcomp_engine.*`` and
+``build/handoff/chcomp/chcomp.*``): ``.gds``, ``.lef``, ``.slow.lib``,
+``.typical.lib``, ``.fast.lib``, ``.v``, ``.spef``, ``.func.sdc`` and
+``.shift.sdc``, with the writers' logs beside them.
+
+The release run
+---------------
+
+Commit ``7a3c713``, in a fresh clone with ``build/`` linked to an empty
+folder: ``make signoff SIGNOFF_JOBS=10``, started at 01:54 and ended at
+04:42 UTC, 10,108 seconds (168 minutes), exit status 0, with 15.5 GB in
+its largest process. The build from synthesis to the hand-off views took
+about 12 minutes of it, the engine's sign-off 29, the top's 82, the top's
+drop run with the SRAMs' power alone 19, and the project's own checks
+26. The same machine ran seeded DRC draws on 5 of its 15 cores all
+along. Every input of the working runs ``engine-full-8`` and
+``top-full-5`` (42 and 47 files, with their hashes in each report) is
+equal, byte for byte, in this build.
+
+Verdict lines of the two sign-off runs, which apply the release bars (an
+open item fails; the extra bench with the clock-gate checkers does not
+count)::
+
+    SIGNOFF PASS chcomp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chcomp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The engine's run passes 29 checks against the 28 of ``engine-full-8``:
+the record check now compares its 19 figures with ``runs/signoff.csv``
+and passes. The top's passes 30 against the 29 of ``top-full-5`` in the
+same way, with 20 figures. The engine's run took 29 minutes and the top's
+82, on 10 cores each, beside seeded DRC draws on 5 cores.
+
+Figures against the working runs and the README
+-----------------------------------------------
+
+Each run's figures (``report.json``) against those of the working run of
+the same layout:
+
+=====================  =======  =====  ==========================================
+run                    figures  equal  differing
+=====================  =======  =====  ==========================================
+engine, release run    95       93     control mutants 95.0% to 85.0%, RTL
+                                       simulation time 7.18 to 7.55 s
+top, release run       103      101    all mutants 96.7% to 93.3%, RTL
+                                       simulation time 9.29 to 8.74 s
+=====================  =======  =====  ==========================================
+
+The mutant scores differ because a release counts the design's own bench
+alone, without the extra bench of clock-gate checkers. The engine's
+control survivors are then three: the ``buffer_shift`` write bit and
+``magnitude_busy`` as before, and the transform's clock-gate enable stuck
+at 1, which only the extra bench catches; the top's are ``loop_max[6]``
+and the same clock-gate enable in one engine. Both stay above the bars
+(85% and 70%). Every other figure that the README gives from
+``engine-full-8`` and ``top-full-5`` is the release run's own, equal to the
+last digit; none moved.
+
+The project's own checks in the same target
+-------------------------------------------
+
+Every one passed; the lines below are theirs, from the run's log.
+
+==============================  ==============================================
+check                           result
+==============================  ==============================================
+``check-withdrawn``             self-test 8 of 8; 198 files, none references
+                                the withdrawn shape
+``check-floorplan``,            self-tests, then PASS (0 failures) on the
+``check-floorplan-lef``         placed levels and on the top's LEF
+``check-bumps``                 the committed bump list equals the one
+                                generated from the grid
+``sram-vias``                   self-test (three planted vias found); 0 of
+                                4,258 vias off their bar, beside a pin or of
+                                an even multiple of 24 nm; at least 3 a bar
+``checks``                      reset X on RTL and netlists, both levels and
+                                each reset alone, and scan shift on both
+                                levels: PASS, self-tests PASS
+``flat-timing``                 func SS setup +15.71 ps, func FF hold
+                                +10.82 ps, shift SS and FF positive: PASS
+``keepout-power``               coolest point 96.87% of the peak: PASS
+``check-handoff``               self-test 4 of 4; 0 of 12 read-backs failed
+``check-withdrawn-handoff``     4 hand-off files clean; the renamed copy
+                                fails, as it must
+``clock-latency``               self-test as expected; figures as in the
+                                integration notes (Clocks)
+``sram-paths``                  figures as in the rebank record
+``cells-by-unit``               figures as in the specification (Cells by
+                                unit)
+cell share                      SLVT 12.2% of the engine's final netlist,
+                                4.2% of the top's (limit 35%)
+==============================  ==============================================
+
+The figures in ``README.rst``, ``doc/integration.rst``, ``doc/rebank.rst``
+and ``doc/specification.rst`` were compared with this run's output and
+with ``engine-full-8`` and ``top-full-5``; none differs.
