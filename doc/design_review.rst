@@ -279,7 +279,7 @@ These cases came from reading the routed levels and their sign-off runs.
      - ``make sram-vias`` (0 pads of an even multiple of 24 nm, 4,258 on
        the old layout); M4.W.3 edges of the engine's GDS read without
        SRAMs from 8,516 to 0; no M4.W.3 marker in the top's DRC of
-       ``top-full-5`` and ``top-rowvia-seed1``.
+       ``top-full-5``, ``top-rowvia-seed1`` and ``top-rowvia-seed2``.
    * - L5
      - No ECO stage existed, so a late violation could only be mended by
        hand on the routed database.

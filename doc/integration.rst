@@ -457,9 +457,9 @@ DRC windows
     ``engine-full-8`` and seeds 1 to 6, 13 and 14) cover 140 of its 208
     windows, and all of them pass; windows lying mostly over an SRAM come
     up rarely in the draw (runs record, DRC windows of the engine). The
-    top's draws with the default seed (``top-full-5``) and seed 1
-    (``top-rowvia-seed1``) cover 426 of its 2,128 windows each, and both
-    pass. The windows that no run drew are unchecked.
+    top's draws with the default seed (``top-full-5``) and seeds 1 and 2
+    (``top-rowvia-seed1``, ``top-rowvia-seed2``) cover 426 of its 2,128
+    windows each, and all three pass. The windows that no run drew are unchecked.
 
 Supply vias onto the SRAMs
     The engine's M4 to M5 vias onto the SRAM supply bars have one row of
@@ -470,7 +470,8 @@ Supply vias onto the SRAMs
     redrawn). Once the memories' layout fills the cells, each pad lies
     wholly on its bar; ``make sram-vias`` checks that for every via, and
     that each pad keeps 40 nm from the SRAM signal pins. The top's DRC
-    has no M4.W.3 marker in runs ``top-full-5`` and ``top-rowvia-seed1``.
+    has no M4.W.3 marker in runs ``top-full-5``, ``top-rowvia-seed1`` and
+    ``top-rowvia-seed2``.
 
 Equivalence with the RTL
     The sign-off command compares the routed top with the synthesized

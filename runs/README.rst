@@ -360,9 +360,9 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 206,419
-   * - top-rowvia-seed1, ``drc_windows.rst``
+   * - top-rowvia-seed1 and top-rowvia-seed2, ``drc_windows.rst``
      - chcomp
-     - drc with seed 1, layout of top-full-5
+     - drc with seeds 1 and 2, layout of top-full-5
      - n/a
      - n/a
      - n/a

@@ -81,8 +81,7 @@ window.
 
 The top was drawn on the release layout with the default seed
 (``top-full-5``, and the release run) and with seed 1
-(``top-rowvia-seed1``, 124 minutes on 4 cores), 426 of its 2,128 windows
-each, and both pass with no marker outside the rules that stock blocks
-break too. A seed-2 draw (``top-rowvia-seed2``, on 3 cores) had checked
-383 of its 426 windows when this record was written, so it has no verdict
-and is not counted.
+(``top-rowvia-seed1``, 124 minutes on 4 cores) and seed 2
+(``top-rowvia-seed2``, 176 minutes on 3 cores), 426 of its 2,128 windows
+each, and all three pass with no marker outside the rules that stock
+blocks break too.
