@@ -241,14 +241,14 @@ These cases came from reading the routed levels and their sign-off runs.
        near the SRAM pin edges where the top found M4.S.2.
      - serious
      - The engine's DRC is drawn with further seeds, each with its own
-       output, and the windows they cover are counted. Few draws come
-       near the windows that lie mostly over an SRAM, so the one fault
-       class found there is held over the whole engine by a check of our
-       own.
-     - Nine draws cover 137 of 208 windows, all passing (runs
-       ``engine-pinvia-1``, ``engine-pinvia-seed1``, ``engine-drc-seed2``
-       to ``engine-drc-seed8``; runs record, DRC windows of the engine).
-       The other 71 windows were not drawn.
+       output, and the windows they cover are counted from the runs'
+       window files. Random seeds seldom reach the windows with few
+       wires, so the last 16 seeds were chosen to reach the windows left.
+       The one fault class found at the SRAM edge is also held over the
+       whole engine by a check of our own (``make sram-vias``).
+     - On the release layout 26 draws cover all 208 windows, all passing
+       (``engine-full-8``, ``engine-rowvia-seed1`` to 6, 13 to 15, and
+       16 chosen seeds; runs record, DRC windows of the engine).
    * - L3
      - M4 pads of the supply vias on the ends of the matrix SRAM's supply
        bars sat 24 nm from the router's wires on the SRAM's signal pins,

@@ -453,10 +453,9 @@ SRAM layout
 DRC windows
     On ASAP7 the sign-off command runs the DRC deck on 10 um windows and,
     on a die of more than 36 windows, only on a fifth of them, drawn by a
-    seed. On the release layout the engine's draws (the default one of
-    ``engine-full-8`` and seeds 1 to 6, 13 and 14) cover 140 of its 208
-    windows, and all of them pass; windows lying mostly over an SRAM come
-    up rarely in the draw (runs record, DRC windows of the engine). The
+    seed. On the release layout 26 draws of the engine (the default one
+    of ``engine-full-8`` and 25 seeds) cover all of its 208 windows, and
+    every draw passes (runs record, DRC windows of the engine). The
     top's draws with the default seed (``top-full-5``) and seeds 1 and 2
     (``top-rowvia-seed1``, ``top-rowvia-seed2``) cover 426 of its 2,128
     windows each, and all three pass. The windows that no run drew are unchecked.

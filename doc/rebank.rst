@@ -176,10 +176,10 @@ and to a height that is not an even multiple of 24 nm.
 ``engine-full-8`` passed DRC on its 42 windows (0 violations, 38,966
 markers in the rules that stock blocks break too, not judged) and LVS. The
 top's ``top-full-5`` and its seed-1 and seed-2 draws (``top-rowvia-seed1``,
-``top-rowvia-seed2``) have no M4.W.3 marker and pass DRC. The record "DRC windows of the engine" lists
-the seeds drawn on the release layout and the windows they cover; the
-windows that lie mostly over an SRAM come up rarely in the draw, and the
-deck has not run over the windows that no seed drew.
+``top-rowvia-seed2``) have no M4.W.3 marker and pass DRC. The record
+"DRC windows of the engine" lists the 26 draws of the release layout,
+which together cover all 208 of the engine's windows, the SRAM pin edges
+included, with no marker outside the rules that stock blocks break too.
 
 Cycle counts
 ------------

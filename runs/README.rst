@@ -389,3 +389,12 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 20,021 / 206,419
+   * - engine-rowvia-seed15 and 16 further seeds (1076 to 8907), ``drc_windows.rst``
+     - chcomp_engine
+     - drc, layout of engine-full-8: all 208 windows with the draws above
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 20,021

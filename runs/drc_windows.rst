@@ -74,10 +74,8 @@ All nine draws pass, with no marker outside the rules that stock blocks
 break too, and together they cover 140 of the 208 windows, three more than
 the nine draws of the layout before. A seed took 30 to 40 minutes on 2 cores
 beside the release run, and the later seeds again added only 3 to 11
-windows each. Seed 15 was still running when this record was written and
-is not counted. The other 68 windows were not drawn on the release
-layout; the engine's DRC is therefore not drawn over every
-window.
+windows each. Seed 15 finished after this part was written (2 new windows,
+clean) and is counted below with the rest.
 
 The top was drawn on the release layout with the default seed
 (``top-full-5``, and the release run) and with seed 1
@@ -85,3 +83,80 @@ The top was drawn on the release layout with the default seed
 (``top-rowvia-seed2``, 176 minutes on 3 cores), 426 of its 2,128 windows
 each, and all three pass with no marker outside the rules that stock
 blocks break too.
+
+Every window of the engine
+--------------------------
+
+Random seeds could not finish the job. A window's chance in the draw
+grows with its signal wires, and 20 of the engine's windows hold none,
+so the 25 rarest windows each come up in 0.55 to 1% of the seeds. The
+draw is fixed by the seed and the routed layout, though, so the windows
+of a seed can be known before the deck runs. We evaluated the sign-off command's own window
+ranking on the release layout for seeds 0 to 19,999 (a planning step run
+outside the repository, which ran no deck and judged nothing) and picked,
+one at a time, the seed that added the most windows not yet drawn. Sixteen
+seeds reached the 66 windows that the ten earlier draws had left. Each ran
+as::
+
+    signoff run signoff/chcomp_engine.toml --only drc --seed N -j 3 --out build/signoff/engine-rowvia-seedN
+
+five at a time, 20 to 23 minutes each (05:07 to 06:28 UTC). Every run
+read the same GDS as ``engine-full-8`` (the same hash in its report), held
+it to the database (``gds/wires`` and ``gds/cells`` pass) and passed the
+deck with 0 violations. The windows were then counted from the runs' own
+window files, not from the plan::
+
+    drc-windows: engine-rowvia-seed15: 42 windows, 2 new, 142 of 208 so far
+    drc-windows: engine-rowvia-seed1076: 42 windows, 11 new, 153 of 208 so far
+    drc-windows: engine-rowvia-seed1010: 42 windows, 7 new, 160 of 208 so far
+    drc-windows: engine-rowvia-seed9131: 42 windows, 7 new, 167 of 208 so far
+    drc-windows: engine-rowvia-seed11867: 42 windows, 6 new, 173 of 208 so far
+    drc-windows: engine-rowvia-seed334: 42 windows, 4 new, 177 of 208 so far
+    drc-windows: engine-rowvia-seed1193: 42 windows, 4 new, 181 of 208 so far
+    drc-windows: engine-rowvia-seed10410: 42 windows, 4 new, 185 of 208 so far
+    drc-windows: engine-rowvia-seed1063: 42 windows, 3 new, 188 of 208 so far
+    drc-windows: engine-rowvia-seed2285: 42 windows, 3 new, 191 of 208 so far
+    drc-windows: engine-rowvia-seed6802: 42 windows, 3 new, 194 of 208 so far
+    drc-windows: engine-rowvia-seed10997: 42 windows, 3 new, 197 of 208 so far
+    drc-windows: engine-rowvia-seed14136: 42 windows, 3 new, 200 of 208 so far
+    drc-windows: engine-rowvia-seed960: 42 windows, 2 new, 202 of 208 so far
+    drc-windows: engine-rowvia-seed2577: 42 windows, 2 new, 204 of 208 so far
+    drc-windows: engine-rowvia-seed5526: 42 windows, 2 new, 206 of 208 so far
+    drc-windows: engine-rowvia-seed8907: 42 windows, 2 new, 208 of 208 so far
+    drc-windows: 208 of 208 windows covered by 26 runs
+
+(The first nine lines of that count are the ones above.)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - runs on the release layout
+     - draws
+     - windows
+     - violations
+     - stock markers a run
+   * - ``engine-full-8``, ``engine-rowvia-seed1`` to 6, 13, 14
+     - 9
+     - 140
+     - 0
+     - 37,405 to 40,391
+   * - ``engine-rowvia-seed15``
+     - 1
+     - 142
+     - 0
+     - 39,517
+   * - ``engine-rowvia-seed1076``, 1010, 9131, 11867, 334, 1193, 10410,
+       1063, 2285, 6802, 10997, 14136, 960, 2577, 5526, 8907
+     - 16
+     - 208
+     - 0
+     - 35,084 to 38,335
+
+So the deck has now run over every one of the engine's 208 windows on the
+release layout, and no window has a marker outside the rules that stock
+blocks break too. The stock markers (LIG, LISD and the other rules of
+STOCK in the sign-off command) are counted by it and not judged. The
+windows over the SRAMs hold the SRAMs' LEF pins, since the cells have no
+layout, so the spacing of our wires to those pins is checked there and the
+memories' inside is not. The top's windows remain a sample.
