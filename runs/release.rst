@@ -144,3 +144,16 @@ cell share                      SLVT 12.2% of the engine's final netlist,
 The figures in ``README.rst``, ``doc/integration.rst``, ``doc/rebank.rst``
 and ``doc/specification.rst`` were compared with this run's output and
 with ``engine-full-8`` and ``top-full-5``; none differs.
+
+CI after the release
+--------------------
+
+The first CI run on the landed release stopped after 2 seconds, in the
+kit copy (``scripts/trim_kit.tcl``): ``no space left on device``. The
+machine's disk, which CI shares with the working build folders, was full
+with the folders of superseded sign-off runs, not with anything that CI
+writes. Those folders were removed (the disk went from full to 49% used),
+and ``.ci/run`` was run again from a fresh clone of ``0dccfbf`` with an
+empty ``HOME``: exit 0 in 23 minutes 20 seconds, on an otherwise idle
+machine. Nothing in the repository changed for it. A CI run needs about
+1 GB of free disk for its build folder.
