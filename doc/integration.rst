@@ -457,8 +457,11 @@ DRC windows
     of ``engine-full-8`` and 25 seeds) cover all of its 208 windows, and
     every draw passes (runs record, DRC windows of the engine). The
     top's draws with the default seed (``top-full-5``) and seeds 1 and 2
-    (``top-rowvia-seed1``, ``top-rowvia-seed2``) cover 426 of its 2,128
-    windows each, and all three pass. The windows that no run drew are unchecked.
+    (``top-rowvia-seed1``, ``top-rowvia-seed2``) and seeds 783, 2081 and
+    1200 (``top-rowvia-seed783``, ``top-rowvia-seed2081``,
+    ``top-rowvia-seed1200``, together 926 distinct windows) cover 426 of
+    its 2,128 windows each, and all six pass. The windows that no run drew
+    are unchecked.
 
 Supply vias onto the SRAMs
     The engine's M4 to M5 vias onto the SRAM supply bars have one row of

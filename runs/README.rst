@@ -369,6 +369,15 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 206,419
+   * - top-rowvia-seed783, top-rowvia-seed2081 and top-rowvia-seed1200, ``drc_windows.rst``
+     - chcomp
+     - drc with seeds 783, 2081 and 1200, layout of top-full-5 rebuilt (same GDS hash), 926 windows together
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 206,419
    * - engine-rowvia-seed1 to 6, 13 and 14, ``drc_windows.rst``
      - chcomp_engine
      - drc with seeds 1 to 6, 13 and 14, layout of engine-full-8 (140 of

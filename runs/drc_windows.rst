@@ -84,6 +84,18 @@ The top was drawn on the release layout with the default seed
 each, and all three pass with no marker outside the rules that stock
 blocks break too.
 
+Three more top draws ran later on a rebuilt checkout of the release commit
+(``make synth views`` from an empty ``build/``, top GDS SHA-256
+``197a30370b1411df``, the release run's, equal in each report): seeds 783,
+2081 and 1200 (``top-rowvia-seed783``, ``top-rowvia-seed2081``,
+``top-rowvia-seed1200``), 43 minutes each on 5 cores side by side. Each
+drew 426 windows and passes with 0 violations (382,518 to 390,520 stock
+markers, not judged). ``scripts/drc_windows.py`` over the three folders
+counts 926 distinct windows of 2,128 among them. The folders of the three
+earlier top draws were not on the rebuilt machine, so the union of all six
+draws was not counted; it is at least 926, and the top's DRC stays a
+sample.
+
 Every window of the engine
 --------------------------
 

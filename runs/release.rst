@@ -157,3 +157,6 @@ and ``.ci/run`` was run again from a fresh clone of ``0dccfbf`` with an
 empty ``HOME``: exit 0 in 23 minutes 20 seconds, on an otherwise idle
 machine. Nothing in the repository changed for it. A CI run needs about
 1 GB of free disk for its build folder.
+
+On the replacement machine, ``.ci/run`` from a fresh clone of ``5814fcf``
+with an empty ``HOME`` gave exit 0 in 14 minutes 45 seconds.
