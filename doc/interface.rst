@@ -105,31 +105,56 @@ handshake, except during a core reset (see above). An address that is not
 in the table, or not a multiple of 4, and a write to a read-only register
 end with ``apb_slverr`` high and read data 0; such a write changes nothing.
 
-======  ============  ====  ============  ==========================================
-offset  name          kind  reset         content
-======  ============  ====  ============  ==========================================
-0x000   CTRL          rw    0             [0] enable: dispatch starts new layers
-0x004   MASK          rw    0xFF          [7:0] engines in the rotation
-0x008   SCALE         rw    5             [2:0] transform shift
-0x00C   STATUS        ro    0             [0] configuration fetched since the core
-                                          reset; [1] a layer is in flight
-0x010   LAYERS_IN     ro    0             layers accepted by dispatch
-0x014   LAYERS_OUT    ro    0             reports sent (after word 7)
-0x018   MALFORMED     ro    0             reports with the malformed flag
-0x01C   SATURATED     ro    0             reports with the saturation flag
-0x020   LOOP_MAX      ro    0             [7:0] longest pass-to-pass gap of any
-                                          layer reported
-0x024   LAYER_MAX     ro    0             [15:0] most layer cycles of any layer
-                                          reported
-0x028   ID            ro    0x43430100    block identifier
-======  ============  ====  ============  ==========================================
+=======  =============  ====  ============  =====  ====================================
+offset   name           kind  reset         since  content
+=======  =============  ====  ============  =====  ====================================
+0x000    CTRL           rw    0             1.0    [0] enable: dispatch starts new
+                                                   layers
+0x004    MASK           rw    0xFF          1.0    [7:0] engines in the rotation
+0x008    SCALE          rw    5             1.0    [2:0] transform shift
+0x00C    STATUS         ro    0             1.0    [0] configuration fetched since
+                                                   the core reset; [1] a layer is in
+                                                   flight
+0x010    LAYERS_IN      ro    0             1.0    layers accepted by dispatch
+0x014    LAYERS_OUT     ro    0             1.0    reports sent (after word 7)
+0x018    MALFORMED      ro    0             1.0    reports with the malformed flag
+0x01C    SATURATED      ro    0             1.0    reports with the saturation flag
+0x020    LOOP_MAX       ro    0             1.0    [7:0] longest pass-to-pass gap of
+                                                   any layer reported
+0x024    LAYER_MAX      ro    0             1.0    [15:0] most layer cycles of any
+                                                   layer reported
+0x028    ID             ro    see content   1.0    block identifier: [31:8] 0x434301,
+                                                   [7:0] revision, 0x00 in 1.0 and
+                                                   0x01 in 1.1 (0x43430100 and
+                                                   0x43430101)
+0x02C    INGEST_STALLS  ro    0             1.1    core cycles with ``ingest_valid``
+                                                   high and ``ingest_ready`` low
+0x030    REPORT_STALLS  ro    0             1.1    core cycles with ``report_valid``
+                                                   high and ``report_ready`` low
+=======  =============  ====  ============  =====  ====================================
 
-The registers from STATUS to LAYER_MAX are kept in the core and cleared by a
-core reset; the counters wrap at 2^32. LAYERS_IN counts a layer at its
+In release 1.0 the offsets 0x02C and 0x030 are unmapped, so an access to
+them ends with ``apb_slverr`` high, as at any other address outside the
+table. Software tells the revisions apart by ID[7:0].
+
+The registers from STATUS to LAYER_MAX, INGEST_STALLS and REPORT_STALLS
+are kept in the core and cleared by a core reset, and an APB reset alone
+leaves them as they are; the counters wrap at 2^32. LAYERS_IN counts a layer at its
 first beat. LAYERS_OUT, MALFORMED, SATURATED, LOOP_MAX and LAYER_MAX
 change when word 7 of a report leaves the port, and STATUS[1] follows one
 cycle later. CTRL, MASK, SCALE and ID are kept in
-``pclk``. With ``CTRL.enable`` at 0 or ``MASK`` at 0 dispatch starts no new
+``pclk``.
+
+The stall counters count the core cycles in which the core is out of reset
+and the stream's valid is high and its ready low at the ports. A stall is
+registered on its way to the counter, so INGEST_STALLS takes it into
+account three core cycles after the stall cycle and REPORT_STALLS two. A
+read returns the counter's value in the core cycle in which the status
+handshake is answered, which lies between the read's setup phase and its
+completion. Which of the stall cycles in that window a read counts is
+therefore free: the value lies between the count of stall cycles up to
+three core cycles (two for REPORT_STALLS) before the setup phase and the
+count up to the completion. With ``CTRL.enable`` at 0 or ``MASK`` at 0 dispatch starts no new
 layer; a layer already started is completed.
 
 Where requests meet
@@ -171,6 +196,20 @@ APB access during an APB reset              ``apb_ready`` stays low. A
                                             transfer whose setup phase falls
                                             inside the reset completes one
                                             cycle after it ends.
+Read of a core register in the first        Returns 0 in its first access
+``pclk`` cycle after a core reset ends      cycle: the end of the reset takes
+                                            about 3 ``clk`` and 2 ``pclk``
+                                            cycles to cross, and until then
+                                            the core is taken as in reset.
+                                            Later reads return the stall
+                                            cycles counted since the reset.
+Read of a core register in the first        Waits for the status handshake
+``pclk`` cycle after an APB reset ends      and returns the core's value:
+                                            the stall counters hold what
+                                            they counted before and during
+                                            the APB reset.
+Stall cycle during a read of its counter    The read may or may not count
+                                            it (see Registers).
 Long backpressure on ``report_ready``       Nothing is lost; ingest stalls.
 Two reads of one status register            Each returns the value at its
                                             own handshake; the order of a

@@ -410,7 +410,21 @@ Registers
 
 The port list, the register map and the outcome wherever two requests meet
 are given in the interface description (Interface, sections Ports and
-Registers).
+Registers), which describes release 1.1 and gives the release in which each
+register appears. Release 1.1 adds INGEST_STALLS (0x02C) and REPORT_STALLS
+(0x030), which count the core cycles in which a stream is held off at the
+ports, and ID[7:0] holds the revision (0x00 in 1.0, 0x01 in 1.1). Nothing
+else changes: ports, streams, report format and cycle counts are those of
+release 1.0.
+
+Each counter sits beside the status bridge, at x = 290 um in the middle
+channel, because its value is only read there. Each stall is registered
+where the stream's valid and ready already meet inside the block: the
+ingest stall beside ingest dispatch at x = 136 um, which holds the register
+behind ``ingest_ready`` and the buffered ``ingest_valid``, and the report
+stall beside report format at x = 296 um. The ingest stall then takes one
+more register stage on its way east to the counter (run
+``eco1-record``, placement of the ECO's DEF).
 
 Floorplan
 ---------

@@ -768,3 +768,66 @@ four-state simulator. The mutant check runs both benches:
 The formal check of the shift hand-over runs with ``make formal-shift``
 (about 11 minutes to depth 60). It is not part of CI or of ``make
 signoff``.
+
+Release 1.1
+-----------
+
+Release 1.1 is built from the patched copy of the RTL and bench
+(``eco/stall_counters``), so the bench of release 1.1 is this bench with
+``tb.patch`` applied. A monitor counts the stall cycles at the ports itself,
+for every edge of ``clk`` that finds the core out of reset by the bench's
+model of the reset synchronizer. A read of INGEST_STALLS must lie between
+the monitor's count three cycles before the read's setup phase and its
+count at completion (two cycles for REPORT_STALLS). When the stream is idle
+that window holds one value, so the read must be exact.
+
+The sign-off command takes at most 12 runs, so ``+test=`` takes a list, and
+each test after the first starts from a reset of both domains. The three
+new tests ride on existing runs:
+
+=================================  ===========================================
+run                                what the new test checks
+=================================  ===========================================
+``backpressure,stalls``            the first layer offered for about 1,500 to
+                                   2,000 cycles with ``CTRL.enable`` at 0;
+                                   then traffic with 20% ingest gaps,
+                                   ``report_ready`` high half the time, one
+                                   report stall of 12,000 cycles and more of
+                                   300 to 1,800; about 70 reads in traffic
+``core_reset_odd,stall_resets``    two core resets in mid-traffic clear both
+                                   counters, a read in the first ``pclk``
+                                   cycle after each returns 0 at once; two
+                                   APB resets keep the counts, and the first
+                                   read after each waits for the handshake
+``status,revision``                ID 0x43430101, also after an APB reset;
+                                   0x034 to 0x040, 0x06C, 0x800 and unaligned
+                                   offsets end with ``apb_slverr``; writes to
+                                   the counters end with ``apb_slverr`` and
+                                   change nothing
+=================================  ===========================================
+
+Every run also reads both counters at its end, when they must be exact.
+Three checks of release 1.0's runs change with the register map: the
+expected ID is 0x43430101, the unmapped read in ``status`` moves from 0x02C
+to 0x034, and the APB timing check counts the two new offsets as core
+registers.
+
+Faults planted in scratch copies of the 1.1 RTL, each caught: the increment
+removed, the count not cleared by a core reset, the ingest stall with
+``ingest_ready``'s polarity flipped, 0x02C and 0x030 swapped, the map
+extended to 0x034, the revision byte at 0x00, and REPORT_STALLS cleared by
+an APB reset. Pipeline stages that a core reset does not clear survived at
+first; the held-off report word at the end of a core reset in
+``stall_resets`` and the beat offered with ``CTRL.enable`` at 0 in
+``revision`` now catch them. A bench with one extra expected report stall
+fails (``REPORT_STALLS reads 12558, the ports gave 12559 to 12559``).
+
+Weaknesses of the 1.1 bench, not mended:
+
+- A counter that follows the ports by fewer stages than the specification
+  gives, or by one more, stays inside the read window and is not caught
+  (an ingest counter with one stage instead of two survived).
+- The counters reach about 2^15 in the runs, so the wrap at 2^32 is never
+  reached and a stuck upper bit is caught only where it sticks at 1.
+- The clearing of the ingest stages by a core reset is shown only in
+  ``revision``, with ``CTRL.enable`` at 0.
