@@ -44,6 +44,24 @@ $(KIT)/kit.mk: $(KIT)/inputs.sha
 kit: $(KIT)/kit.mk
 include $(KIT)/kit.mk
 
+# release 1.1: stall counters and a revision field, as an ECO on the routed top of release 1.0
+# The patches in eco/stall_counters apply to a copy of the RTL and bench under
+# build/, whose design file names the copy. Release 1.0 builds from the
+# sources as they stand.
+ECO1 := $(BUILD)/eco/stall_counters
+ECO1_PATCHES := eco/stall_counters/rtl.patch eco/stall_counters/tb.patch
+ECO1_SOURCES := design.json $(sort $(wildcard rtl/*.sv rtl/*.py tb/*.sv tb/*/*.sv tb/*/*.f tb/*/*.sby))
+$(eval $(call content_stamp,$(ECO1)/inputs.sha,$(ECO1_PATCHES) $(ECO1_SOURCES),))
+
+$(ECO1)/files.mk: $(ECO1)/inputs.sha
+	rm -rf $(ECO1)/rtl $(ECO1)/tb $(ECO1)/design.json
+	cp -r rtl tb design.json $(ECO1)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1) < $$patch || exit 1; done
+	sed -i -e 's|"rtl/|"$(ECO1)/rtl/|' -e 's|"tb/|"$(ECO1)/tb/|' $(ECO1)/design.json
+	echo 'ECO1_FILES := $$(call design_files,$(ECO1)/design.json)' > $@
+
+include $(ECO1)/files.mk
+
 # results of each stage, made by the rules in tools/
 SYNTH_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 LANES_NETLISTS := $(foreach lanes,1 2,$(BUILD)/chcomp_engine/synth_lanes$(lanes)/chcomp_engine.v)
@@ -175,6 +193,8 @@ cells-by-unit:
 # The engine is placed in a make of its own first, so that the top is synthesized against its view.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ENGINE_CHECKS ?= lock,design,bench,coverage,mutants
+# release 1.1: the patched copy's design and bench
+CI_ECO1_CHECKS ?= lock,design,bench
 ci:
 	@mkdir -p $(BUILD)
 	python3 model/chcomp_model.py --self-test
@@ -187,6 +207,7 @@ ci:
 	tclsh scripts/cell_share.tcl --self-test
 	signoff run signoff/chcomp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-chcomp
 	signoff run signoff/chcomp_engine.toml --only $(CI_ENGINE_CHECKS) --out $(BUILD)/signoff/ci-chcomp_engine
+	signoff run signoff/chcomp_eco1.toml --only $(CI_ECO1_CHECKS) --out $(BUILD)/signoff/ci-chcomp-eco1
 	$(MAKE) place-engine
 	$(MAKE) synth place equivalence equivalence-placed check-withdrawn check-floorplan checks
 	signoff run signoff/chcomp_engine.toml --early $(BUILD)/chcomp_engine/place/chcomp_engine.def --out $(BUILD)/signoff/ci-chcomp_engine.early
