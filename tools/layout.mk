@@ -175,13 +175,18 @@ route-top: $(TOP_STAGES)/route/chcomp.odb
 eco-top: $(TOP_STAGES)/eco/chcomp.odb
 final-top: $(TOP_STAGES)/final/chcomp.odb
 
-$(TOP_STAGES)/gds/chcomp.gds: $(TOP_STAGES)/final/chcomp.def $(ENGINE_STAGES)/gds/chcomp_engine.gds flow/common/stream.py
+# $(call top_gds,DEF) streams a top's DEF with the engine's GDS into the target
+define top_gds
 	@mkdir -p $(@D)
-	$(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$< -rd gds_out=$@ \
+	$(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$(1) -rd gds_out=$@ \
 	  -rd lyt=$(KIT_PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(STREAM_LEFS) $(ENGINE_VIEWS)/chcomp_engine.lef)" \
 	  -rd cell_gds="$(abspath $(STREAM_GDS) $(ENGINE_STAGES)/gds/chcomp_engine.gds)" -rd empty='fakeram.*' > $(@D)/stream.log 2>&1 \
 	  || { tail -20 $(@D)/stream.log; exit 1; }
 	grep '^stream:' $(@D)/stream.log
+endef
+
+$(TOP_STAGES)/gds/chcomp.gds: $(TOP_STAGES)/final/chcomp.def $(ENGINE_STAGES)/gds/chcomp_engine.gds flow/common/stream.py
+	$(call top_gds,$<)
 
 .PHONY: gds-top
 gds-top: $(TOP_STAGES)/gds/chcomp.gds
@@ -234,3 +239,88 @@ views: views-engine gds-engine views-top gds-top $(HANDOFF)/chcomp_engine/chcomp
 	for corner in $(HANDOFF_CORNERS); do cp $(ENGINE_VIEWS)/chcomp_engine_routed.$$corner.lib $(HANDOFF)/chcomp_engine/chcomp_engine.$$corner.lib; done
 	cp $(TOP_STAGES)/gds/chcomp.gds $(TOP_VIEWS)/chcomp.lef $(HANDOFF)/chcomp/
 	ls -l $(HANDOFF)/chcomp_engine $(HANDOFF)/chcomp
+
+# release 1.1: functional ECO on the routed top of release 1.0 (flow/chcomp/eco_*.tcl)
+# The ECO starts from the top's routed database before fill, writes its
+# netlist and DEF, draws the edits from the patched copy's synthesis
+# (scripts/eco_patch.py), applies and routes them, and then runs the ECO
+# repair stage, fill, GDS and views of release 1.0 on the result.
+ECO1_LAYOUT := $(ECO1)/layout
+ECO1_VIEWS := $(ECO1)/views
+ECO1_HANDOFF := $(ECO1)/handoff
+ECO1_ENV = PLATFORM_DIR=$(KIT_PLATFORM_DIR) BUILD_DIR=$(ECO1_LAYOUT) LAYOUT_THREADS=$(ROUTE_THREADS) $(TOP_ROUTED_VIEWS)
+# instances of the modules that the patch touches or adds, compared exactly
+ECO1_EXACT := 'u_apb_regs.*' 'u_status_bridge.*' 'u_ingest_stalls.*' 'u_report_stalls.*'
+ECO1_PATCH_LIBERTY := $(KIT_LIB_SS_LVT) $(KIT_LIB_SS_RVT) $(KIT_LIB_SS_SLVT) $(ENGINE_VIEWS)/chcomp_engine_routed.slow.lib
+
+# $(call eco1_step,STAGE,FROM,INPUTS,ENVIRONMENT,SCRIPT,OUTPUTS)
+define eco1_step
+$(eval $(call content_stamp,$(ECO1_LAYOUT)/$(1)/inputs.sha,$(2) $(3) $(LAYOUT_COMMON) flow/common/corners.tcl flow/chcomp/settings.tcl flow/chcomp/closing_settings.tcl flow/chcomp/eco_settings.tcl flow/chcomp/open_stage.tcl $(5),$(4) $(LAYOUT_VERSION)))
+
+$(ECO1_LAYOUT)/$(1)/chcomp.odb $(6) &: $(ECO1_LAYOUT)/$(1)/inputs.sha
+	@mkdir -p $(ECO1_LAYOUT)/$(1)
+	cp $(2) $(ECO1_LAYOUT)/$(1)/input.odb
+	$(ECO1_ENV) $(4) $(LAYOUT) -exit $(5) > $(ECO1_LAYOUT)/$(1)/$(1).log 2>&1 \
+	  || { tail -30 $(ECO1_LAYOUT)/$(1)/$(1).log; exit 1; }
+	grep -E '^($(1)|timing|route|antenna|fill):' $(ECO1_LAYOUT)/$(1)/$(1).log
+endef
+
+$(eval $(call eco1_step,start,$(TOP_STAGES)/eco/chcomp.odb,,,flow/chcomp/eco_start.tcl,$(ECO1_LAYOUT)/start/chcomp.v $(ECO1_LAYOUT)/start/chcomp.def))
+
+$(ECO1_LAYOUT)/edits.tcl: $(ECO1_LAYOUT)/start/chcomp.v $(ECO1_LAYOUT)/start/chcomp.def $(ECO1)/synth/chcomp.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --old $(ECO1_LAYOUT)/start/chcomp.v --def $(ECO1_LAYOUT)/start/chcomp.def \
+	  --new $(ECO1)/synth/chcomp.v --liberty $(ECO1_PATCH_LIBERTY) --prefix eco1_ --inserted 'scan_out*' \
+	  --exact $(ECO1_EXACT) --out $@ > $(ECO1_LAYOUT)/edits.log 2>&1 \
+	  || { tail -20 $(ECO1_LAYOUT)/edits.log; exit 1; }
+	grep -v 'changed u_status_bridge.status_data' $(ECO1_LAYOUT)/edits.log
+
+$(eval $(call eco1_step,change,$(ECO1_LAYOUT)/start/chcomp.odb,$(ECO1_LAYOUT)/edits.tcl $(TOP_SDC) $(ROUTED_VIEWS),SDC=$(TOP_SDC) ECO_EDITS=$(ECO1_LAYOUT)/edits.tcl,flow/chcomp/eco_change.tcl,$(ECO1_LAYOUT)/change/changes.rpt $(ECO1_LAYOUT)/change/chcomp.v))
+$(eval $(call eco1_step,eco,$(ECO1_LAYOUT)/change/chcomp.odb,$(TOP_MODE_SDCS) $(ROUTED_VIEWS) flow/common/eco.tcl,$(call ECO_ENV,$(TOP_MODE_SDCS)),flow/chcomp/eco.tcl,$(ECO1_LAYOUT)/eco/changes.rpt))
+$(eval $(call eco1_step,final,$(ECO1_LAYOUT)/eco/chcomp.odb,$(TOP_SDC) $(ROUTED_VIEWS) flow/common/final.tcl,SDC=$(TOP_SDC),flow/chcomp/final.tcl,$(ECO1_LAYOUT)/final/chcomp.def $(ECO1_LAYOUT)/final/chcomp.v))
+
+$(ECO1_LAYOUT)/gds/chcomp.gds: $(ECO1_LAYOUT)/final/chcomp.def $(ENGINE_STAGES)/gds/chcomp_engine.gds flow/common/stream.py
+	$(call top_gds,$<)
+
+$(ECO1_VIEWS)/chcomp.lef: $(ECO1_LAYOUT)/final/chcomp.odb flow/chcomp/views.tcl flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(ECO1_ENV) VIEWS_DIR=$(ECO1_VIEWS) $(LAYOUT) -exit flow/chcomp/views.tcl > $(@D)/views.log 2>&1 \
+	  || { tail -20 $(@D)/views.log; exit 1; }
+	grep -E '^(views|abstract):' $(@D)/views.log
+
+$(ECO1_HANDOFF)/chcomp.%.lib: $(ECO1_LAYOUT)/final/chcomp.odb $(TOP_VIEW_SDC) flow/common/handoff.tcl $(ENGINE_VIEWS)/chcomp_engine_routed.%.lib
+	@mkdir -p $(@D)
+	$(ECO1_ENV) LEVEL=chcomp CORNER=$* HANDOFF_DIR=$(@D) VIEW_SDC=$(TOP_VIEW_SDC) TIMING_MODEL=1 \
+	  BLOCK_LIB=$(ENGINE_VIEWS)/chcomp_engine_routed.$*.lib \
+	  $(LAYOUT) -exit flow/common/handoff.tcl > $(@D)/handoff_$*.log 2>&1 || { tail -20 $(@D)/handoff_$*.log; exit 1; }
+
+$(ECO1_HANDOFF)/chcomp.%.sdc: $(ECO1_LAYOUT)/final/chcomp.odb constraints/chcomp.%.sdc flow/common/handoff.tcl $(HANDOFF_ENGINE_LIB)
+	@mkdir -p $(@D)
+	$(ECO1_ENV) LEVEL=chcomp CORNER=slow MODE=$* MODE_SDC=constraints/chcomp.$*.sdc HANDOFF_DIR=$(@D) BLOCK_LIB=$(HANDOFF_ENGINE_LIB) \
+	  $(LAYOUT) -exit flow/common/handoff.tcl > $(@D)/handoff_$*.log 2>&1 || { tail -20 $(@D)/handoff_$*.log; exit 1; }
+
+# The edited netlist must hold the new synthesis's logic at every point; the
+# start netlist, which does not, is the check's failing case.
+.PHONY: check-eco1 check-eco1-self-test check-eco1-frozen
+check-eco1: check-eco1-self-test $(ECO1_LAYOUT)/change/chcomp.v
+	python3 scripts/eco_patch.py --verify --old $(ECO1_LAYOUT)/change/chcomp.v --new $(ECO1)/synth/chcomp.v \
+	  --liberty $(ECO1_PATCH_LIBERTY) --prefix eco1_ --inserted 'scan_out*' --exact $(ECO1_EXACT)
+
+check-eco1-self-test: $(ECO1_LAYOUT)/start/chcomp.v $(ECO1)/synth/chcomp.v
+	! python3 scripts/eco_patch.py --verify --old $(ECO1_LAYOUT)/start/chcomp.v --new $(ECO1)/synth/chcomp.v \
+	  --liberty $(ECO1_PATCH_LIBERTY) --prefix eco1_ --inserted 'scan_out*' --exact $(ECO1_EXACT) > $(ECO1_LAYOUT)/verify_start.log
+	grep -E '^eco-patch: [0-9]+ points, [1-9][0-9]* differ' $(ECO1_LAYOUT)/verify_start.log
+
+# The committed [frozen] table of the ECO's sign-off lists the cells that this build removed.
+check-eco1-frozen: $(ECO1_LAYOUT)/change/changes.rpt $(ECO1_LAYOUT)/eco/changes.rpt
+	python3 signoff/eco_frozen.py --start $(ECO1_LAYOUT)/start/chcomp.def --report $^ \
+	  --reason "$(ECO1_FROZEN_REASON)" --out $(ECO1_LAYOUT)/chcomp_eco1.frozen.toml
+	diff -u signoff/chcomp_eco1.frozen.toml $(ECO1_LAYOUT)/chcomp_eco1.frozen.toml
+
+ECO1_FROZEN_REASON := the ECO removes the old logic of the changed registers' inputs, which no longer drives anything
+
+.PHONY: eco1 views-eco1
+eco1: $(ECO1_LAYOUT)/gds/chcomp.gds
+views-eco1: eco1 $(ECO1_VIEWS)/chcomp.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_HANDOFF)/chcomp.$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(ECO1_HANDOFF)/chcomp.$(mode).sdc)
+	cp $(ECO1_LAYOUT)/gds/chcomp.gds $(ECO1_VIEWS)/chcomp.lef $(ECO1_HANDOFF)/
+	ls -l $(ECO1_HANDOFF)

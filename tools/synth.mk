@@ -43,3 +43,13 @@ $(BUILD)/chcomp_engine/synth_lanes$(1)/rtl/chcomp_pkg.sv: rtl/chcomp_pkg.sv
 $(call synth_level,chcomp_engine,$(BUILD)/chcomp_engine/synth_lanes$(1),$(BUILD)/chcomp_engine/synth_lanes$(1)/rtl/chcomp_pkg.sv $(filter-out rtl/chcomp_pkg.sv,$(ENGINE_FILES)),constraints/chcomp_engine.func.sdc,$(SYNTH_SETTINGS))
 endef
 $(foreach lanes,1 2,$(eval $(call synth_lanes,$(lanes))))
+
+# release 1.1: the top from the patched copy (Makefile, ECO1)
+# Only the cones that the patch changes are taken into the routed top, and
+# gatesyn's own estimate leaves the new 32-bit counters 25 gates deep, so
+# the ECO's synthesis carries a derate that keeps their carry logic shallow.
+ECO1_SYNTH_DERATE ?= 0.15
+$(eval $(call synth_level,chcomp,$(ECO1)/synth,$(ECO1_FILES),constraints/chcomp.func.sdc,effort $(SYNTH_EFFORT) derate $(ECO1_SYNTH_DERATE) blackbox chcomp_engine $(if $(ENGINE_VIEW_FOUND),view $(ENGINE_VIEW_FOUND)) $(if $(ENGINE_VIEW_LEF_FOUND),view_lef $(ENGINE_VIEW_LEF_FOUND)),$(ENGINE_VIEW_FOUND) $(ENGINE_VIEW_LEF_FOUND)))
+
+.PHONY: synth-eco1
+synth-eco1: $(ECO1)/synth/chcomp.v
