@@ -53,6 +53,14 @@ flat-timing: flat-timing-self-test
 flat-timing-self-test:
 	$(FLAT_TIMING) --self-test --out $(CHECKS)/flat_timing_self_test
 
+# release 1.1: the ECO's top with the engine of release 1.0
+ECO1_SIGNOFF_RUN ?= $(BUILD)/signoff/chcomp-eco1
+.PHONY: flat-timing-eco1
+flat-timing-eco1: flat-timing-self-test
+	python3 scripts/flat_timing.py --timer '$(TIMER) -exit {script}' --expected-warning LPN-0068 \
+	  --platform $(KIT_PLATFORM_DIR) --top-run $(ECO1_SIGNOFF_RUN) --engine-run $(ENGINE_SIGNOFF_RUN) \
+	  --threads $(FLAT_TIMING_THREADS) --out $(CHECKS)/flat_timing_eco1
+
 # SRAM supply vias against the SRAMs' own bars, read by laypnr (scripts/check_sram_vias.tcl)
 # The top's DRC sees these vias without the memories' metal, so each pad must
 # be legal on its own as well as lie on its bar.

@@ -247,7 +247,7 @@ views: views-engine gds-engine views-top gds-top $(HANDOFF)/chcomp_engine/chcomp
 # repair stage, fill, GDS and views of release 1.0 on the result.
 ECO1_LAYOUT := $(ECO1)/layout
 ECO1_VIEWS := $(ECO1)/views
-ECO1_HANDOFF := $(ECO1)/handoff
+ECO1_HANDOFF := $(ECO1)/handoff/chcomp
 ECO1_ENV = PLATFORM_DIR=$(KIT_PLATFORM_DIR) BUILD_DIR=$(ECO1_LAYOUT) LAYOUT_THREADS=$(ROUTE_THREADS) $(TOP_ROUTED_VIEWS)
 # instances of the modules that the patch touches or adds, compared exactly
 ECO1_EXACT := 'u_apb_regs.*' 'u_status_bridge.*' 'u_ingest_stalls.*' 'u_report_stalls.*'
@@ -320,7 +320,28 @@ ECO1_FROZEN_REASON := the ECO removes the old logic of the changed registers' in
 
 .PHONY: eco1 views-eco1
 eco1: $(ECO1_LAYOUT)/gds/chcomp.gds
-views-eco1: eco1 $(ECO1_VIEWS)/chcomp.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_HANDOFF)/chcomp.$(corner).lib) \
+views-eco1: eco1 views $(ECO1_VIEWS)/chcomp.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_HANDOFF)/chcomp.$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(ECO1_HANDOFF)/chcomp.$(mode).sdc)
 	cp $(ECO1_LAYOUT)/gds/chcomp.gds $(ECO1_VIEWS)/chcomp.lef $(ECO1_HANDOFF)/
-	ls -l $(ECO1_HANDOFF)
+	rm -rf $(ECO1)/handoff/chcomp_engine
+	cp -r $(HANDOFF)/chcomp_engine $(ECO1)/handoff/
+	ls -l $(ECO1)/handoff/*
+
+# the checks of release 1.0's views on those of release 1.1, whose engine views are release 1.0's
+.PHONY: check-handoff-eco1 check-withdrawn-handoff-eco1
+check-handoff-eco1: views-eco1 check-handoff-self-test
+	$(CHECK_HANDOFF_SDC) --corners "$(HANDOFF_CHECK_CORNERS)" --blocks chcomp_engine --logs $(ECO1)/handoff_check/sdc $(ECO1)/handoff chcomp
+
+check-withdrawn-handoff-eco1: views-eco1
+	tclsh scripts/check_withdrawn.tcl $(ECO1_HANDOFF)/chcomp.v $(ECO1_HANDOFF)/chcomp.lef
+
+# the area that the ECO changed, its new cells highlighted, wires hidden
+doc/images/eco1_area.png: $(ECO1_LAYOUT)/final/chcomp.odb $(ECO1_LAYOUT)/change/changes.rpt flow/common/eco_picture.tcl scripts/shrink_png.py
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM_DIR) DEF=$(ECO1_LAYOUT)/final/chcomp.def \
+	  EXTRA_LEF=$(ENGINE_VIEWS)/chcomp_engine.lef CHANGES=$(ECO1_LAYOUT)/change/changes.rpt AREA="100 130 340 240" \
+	  IMAGE_WIDTH=1600 IMAGE=$(BUILD)/pictures/eco1_area.png $(PICTURE) -no_init -exit flow/common/eco_picture.tcl \
+	  > $(BUILD)/pictures/eco1_area.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/pictures/eco1_area.png $@ 2
+
+layout-pictures: doc/images/eco1_area.png
