@@ -110,6 +110,20 @@ signoff:
 	$(MAKE) signoff-sram-drop || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	for level in $(LEVELS); do tclsh scripts/cell_share.tcl $(BUILD)/signoff/$$level/layout/final.v || status=1; done; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
+
+# release 1.1: the ECO on the routed top, its sign-off with the same bars,
+# and the project's own checks on it. The engine's sign-off run of release
+# 1.0 must be there first, because the levels check and flat timing read it.
+ECO1_SCRIPTS ?= check-eco1 check-eco1-frozen flat-timing-eco1 check-handoff-eco1 check-withdrawn-handoff-eco1
+.PHONY: signoff-eco1
+signoff-eco1:
+	$(MAKE) views-eco1
+	status=0; \
+	signoff run signoff/chcomp_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(ECO1_SCRIPTS) || status=1; \
+	tclsh scripts/cell_share.tcl $(BUILD)/signoff/chcomp-eco1/layout/final.v || status=1; \
 	exit $$status
 
 # first top drop run, with the SRAMs' estimated power alone in each engine

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by people who had no part in it
-and saw only the requirements and the plan. Each finding below came with a
+The plan was reviewed before design work by reviewers who had no part in
+it and saw only the requirements and the plan. Each finding below came with a
 failing case worked through by hand. The table keeps the case, its
 severity, the fix now in the specification, and the test or run that covers
 it. A second round of cases, again found by reading only, follows as S1 to
@@ -325,3 +325,126 @@ These cases came from reading the routed levels and their sign-off runs.
        south or north edge by 40 nm.
      - No M5.S.2 in ``top-full-4``, ``top-full-5`` and
        ``top-rowvia-seed1``.
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The README said that release 1.0 is tagged ``v1.0``, but the
+       repository as it landed holds no tag, so a clone cannot find the
+       release by that name.
+     - minor
+     - The README names each release by its commit and mentions no tag.
+     - ``git tag`` in a clone lists nothing, and the README names none.
+   * - V2
+     - This page said that the plan was reviewed "by people who had no
+       part in it", yet it names no people.
+     - minor
+     - The page speaks of reviewers who had no part in the plan.
+     - This page, first paragraph.
+   * - V3
+     - The top was drawn six times (426 of 2,128 windows each), but the
+       README gave the union of the last three alone (926), so the share of
+       the die that no draw covered was not stated.
+     - minor
+     - The union of all six draws is counted by ``scripts/drc_windows.py``
+       and the windows that no draw covered are given.
+     - ``runs/drc_windows.rst`` (The release layout, top).
+
+Review of the release 1.1 change
+--------------------------------
+
+The change (interface, specification, patches and bench plan of release
+1.1) was reviewed the same way, by a reviewer with no part in it, from the
+requirements and these documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A core reset clears ``status_data`` in the ``clk`` cycle in which
+       ``pclk`` samples it for a waiting read (reset about 2.7 ns before
+       the sampling edge), so the read can return a mix of the old value
+       and 0, where the interface said it ends with 0. The hazard is
+       release 1.0's, and the new 32-bit counters go through it.
+     - serious
+     - Not mended in 1.1, whose change may touch nothing else. The
+       interface now gives the outcome (0, the value before the reset, or
+       a mix) and tells software to discard such a read. A status word
+       that holds through a core reset is the fix for a later revision.
+     - Open: no bench run resets the core at that edge.
+   * - E2
+     - A core reset of four ``clk`` cycles (3.6 ns) is never seen by
+       ``pclk``: ``core_alive`` is low for less than a ``pclk`` period, so
+       reads wait for the handshake instead of ending with 0.
+     - serious
+     - The integration notes ask for ``rst_n`` low for at least three
+       ``pclk`` periods (30 ns) where the APB side must see the reset.
+     - Integration notes, Resets. The bench's core resets last longer.
+   * - E3
+     - Software of release 1.0 that compares all of ID with 0x43430100
+       refuses release 1.1.
+     - serious
+     - The revision in ID[7:0] is the customer's requirement. The
+       interface and the integration notes tell drivers to compare
+       ID[31:8] and read ID[7:0] as the revision.
+     - Interface, Registers; integration notes, Release 1.1.
+   * - E4
+     - ``make signoff`` did not build or sign off the ECO, and flat timing
+       and the view checks ran on release 1.0 only.
+     - serious
+     - ``make signoff`` ends with ``make signoff-eco1``, which builds the
+       ECO, runs ``chcomp-eco1`` with the same bars and the project's
+       checks on the ECO (``check-eco1``, flat timing, hand-off views).
+       Reset X and scan shift still run on release 1.0 only.
+     - ``runs/eco_stall_counters.rst``.
+   * - E5
+     - The interface said a transfer set up during an APB reset completes
+       one cycle after it ends, yet a read of a core register then waits
+       for the handshake; "see above" pointed at text further down.
+     - minor
+     - The row names the transfers that complete at once; the reference
+       names its section.
+     - Bench runs ``apb_reset_even`` and ``apb_reset_odd`` of 1.1.
+   * - E6
+     - The status answer is captured about 19 ``clk`` cycles after the
+       setup phase, so a counter with a lag of up to about 20 cycles
+       passes every read; the plan claimed more.
+     - minor
+     - The bench weakness is stated as such.
+     - Verification, Release 1.1.
+   * - E7
+     - The interface did not say from which cycle the counters count
+       after a core reset, which the bench's exact reads rely on.
+     - minor
+     - The interface gives the edge, in normal and in test mode.
+     - Bench run ``core_reset_odd,stall_resets``.
+   * - E8
+     - The wrap at 2^32 is never reached in simulation, and software had
+       no rule for how often to read.
+     - minor
+     - The interface states the 3.88 s wrap at one count a cycle. No
+       formal check of the wrap was added.
+     - Open: the wrap is checked by the sign-off equivalence with the RTL
+       only.
+   * - E9
+     - The ECO record and run named in the documents were not in the
+       repository.
+     - minor
+     - The record and the runs table were added with the sign-off runs.
+     - ``runs/eco_stall_counters.rst``.

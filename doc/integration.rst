@@ -249,7 +249,10 @@ engine. ``presetn`` resets every register on ``pclk``, the APB register
 file among them. Either reset may be asserted and released at any time,
 and either may be applied alone. A reset must last at least four cycles
 of its own clock, which covers the two synchronizer stages, the engines'
-reset register and one cycle in reset.
+reset register and one cycle in reset. For the APB side to see a core
+reset (reads of core registers then end with 0 at once), ``rst_n`` must
+stay low for at least three ``pclk`` periods (30 ns). A shorter core reset
+resets the core, but a read may then wait for the handshake instead.
 
 A core reset alone loses the layers in flight and keeps ``CTRL``,
 ``MASK`` and ``SCALE``. After it ends, the core fetches the configuration
@@ -433,6 +436,36 @@ fails if a hand-off netlist or LEF names the withdrawn SRAM shape
 
 Figures resting on the SRAM models are estimates, because the kit gives the
 SRAMs a typical timing view only.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top alone, as an ECO on its routed layout; the
+engine's layout, views and sign-off are release 1.0's, byte for byte. For
+chip integration:
+
+=====================  =======================================================
+item                   change from release 1.0
+=====================  =======================================================
+registers              INGEST_STALLS (0x02C) and REPORT_STALLS (0x030), read
+                       only; in 1.0 both offsets end with ``apb_slverr``
+ID                     0x43430101; ID[7:0] is the revision (0x00 in 1.0).
+                       Drivers compare ID[31:8] with 0x434301 and read the
+                       revision from ID[7:0]
+pins, outline, budgets none: the same pins in the same places, the same die,
+                       the same port budgets and scan ports
+top views              new: GDS, Liberty at each corner, netlist,
+                       SPEF and both SDCs, in ``build/eco/stall_counters/
+                       handoff/chcomp`` (``make views-eco1``); the LEF is
+                       unchanged, and the engine's files beside them are
+                       release 1.0's
+scan                   the 67 new registers are not on a scan chain, so the
+                       chains and their lengths are those of release 1.0
+=====================  =======================================================
+
+The top's LEF of release 1.1 is the one of release 1.0, byte for byte
+(``make views-eco1`` against ``make views`` at the same commit), because
+the ECO moved no cell and changed no pin (``runs/eco_stall_counters.rst``).
 
 Known limits
 ------------

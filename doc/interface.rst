@@ -101,7 +101,7 @@ Registers
 APB is 32 bits wide with ``apb_ready`` and ``apb_slverr``. A write completes
 in its first access cycle. A read of a ``pclk`` register completes in its
 first access cycle; a read of a core register waits for the status
-handshake, except during a core reset (see above). An address that is not
+handshake, except during a core reset (see Where requests meet). An address that is not
 in the table, or not a multiple of 4, and a write to a read-only register
 end with ``apb_slverr`` high and read data 0; such a write changes nothing.
 
@@ -146,7 +146,12 @@ cycle later. CTRL, MASK, SCALE and ID are kept in
 ``pclk``.
 
 The stall counters count the core cycles in which the core is out of reset
-and the stream's valid is high and its ready low at the ports. A stall is
+and the stream's valid is high and its ready low at the ports. After a core
+reset, the first cycle counted is the one that begins at the second rising
+edge of ``clk`` after ``rst_n`` rises (with ``test_mode`` at 1, the one that
+begins at the first edge). A counter that counts every cycle wraps after
+2^32 cycles, 3.88 s, so software that takes differences modulo 2^32 must
+read it at least that often. A stall is
 registered on its way to the counter, so INGEST_STALLS takes it into
 account three core cycles after the stall cycle and REPORT_STALLS two. A
 read returns the counter's value in the core cycle in which the status
@@ -183,7 +188,14 @@ reset                                       the first access cycle, once the
                                             reset has crossed into ``pclk``
                                             (about 2 ``pclk`` cycles after
                                             ``rst_n`` falls).
-Core reset during a status read             The read ends with 0.
+Core reset during a status read             The read ends with 0, or with
+                                            the value captured before the
+                                            reset. Where the reset clears
+                                            the status word in the ``clk``
+                                            cycle that ``pclk`` samples it,
+                                            the read can return a mix of the
+                                            two, so software must discard a
+                                            read that a core reset overlaps.
 Ingest during a core reset                  ``ingest_ready`` is low from the
                                             cycle the reset reaches the
                                             core until the first fetch after
@@ -193,9 +205,13 @@ Ingest during an APB reset alone            Ingest goes on; at the next layer
                                             (enable 0) stop it. Layers in
                                             flight still report.
 APB access during an APB reset              ``apb_ready`` stays low. A
-                                            transfer whose setup phase falls
-                                            inside the reset completes one
-                                            cycle after it ends.
+                                            write, a read of a ``pclk``
+                                            register or an access that ends
+                                            in an error, whose setup phase
+                                            falls inside the reset, completes
+                                            one cycle after it ends. A read
+                                            of a core register waits for the
+                                            status handshake.
 Read of a core register in the first        Returns 0 in its first access
 ``pclk`` cycle after a core reset ends      cycle: the end of the reset takes
                                             about 3 ``clk`` and 2 ``pclk``

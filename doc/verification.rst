@@ -824,9 +824,11 @@ fails (``REPORT_STALLS reads 12558, the ports gave 12559 to 12559``).
 
 Weaknesses of the 1.1 bench, not mended:
 
-- A counter that follows the ports by fewer stages than the specification
-  gives, or by one more, stays inside the read window and is not caught
-  (an ingest counter with one stage instead of two survived).
+- The status answer is captured about 2 ``pclk`` and 3 ``clk`` cycles
+  after the read's setup phase, so a counter that follows the ports by
+  any lag up to about 20 cycles stays inside the read window, and the
+  latencies of the interface description (three and two cycles) are not
+  checked (an ingest counter with one stage instead of two survived).
 - The counters reach about 2^15 in the runs, so the wrap at 2^32 is never
   reached and a stuck upper bit is caught only where it sticks at 1.
 - The clearing of the ingest stages by a core reset is shown only in

@@ -17,6 +17,24 @@ chcomp,setup_slack_ns,0.030588
 chcomp,synth_cells,22264
 chcomp,timed_endpoints,20860
 chcomp,wire_length_um,325843
+chcomp-eco1,bench_latency_cycles,7540.5
+chcomp-eco1,bench_latency_max_cycles,8099
+chcomp-eco1,bench_layer_cycles,4181
+chcomp-eco1,bench_loop_cycles,8
+chcomp-eco1,bench_report_interval_cycles,522.62
+chcomp-eco1,cell_area_um2,4101.14
+chcomp-eco1,core_area_um2,206419
+chcomp-eco1,die_area_um2,206419
+chcomp-eco1,excepted_endpoints,336
+chcomp-eco1,exceptions,16
+chcomp-eco1,hold_slack_ns,0.013658
+chcomp-eco1,max_delays_ns,0.9042
+chcomp-eco1,period_ns,0.9042
+chcomp-eco1,power_mw,313.665
+chcomp-eco1,setup_slack_ns,0.029622
+chcomp-eco1,synth_cells,23180
+chcomp-eco1,timed_endpoints,20994
+chcomp-eco1,wire_length_um,331707
 chcomp_engine,bench_latency_cycles,7540.5
 chcomp_engine,bench_latency_max_cycles,8099
 chcomp_engine,bench_layer_cycles,4181

@@ -1,8 +1,10 @@
 """Functional ECO: the smallest change that gives a routed netlist the logic of a new synthesis.
 
 Registers, clock gates, block pins and output ports are paired by name. Every
-net of both netlists gets a signature, its value under 256 random states of
-the registers and inputs, with the scan enable and test mode at 0. A point
+net of both netlists gets a signature, its value under 2048 random states
+of the registers and inputs, with the scan enable at 0 as in the sign-off
+equivalence check (a test mode held at 0 here let a reset net that differs
+in test mode pass as equal). A point
 whose signature differs between the two netlists has changed. Its new logic
 is copied from the new synthesis, cone by cone, until it reaches a net whose
 signature the routed netlist already has, and the nearest such net is used.
@@ -23,10 +25,10 @@ from collections import defaultdict
 from pathlib import Path
 
 WIDTH = 2048
-EXACT_LIMIT = 26
+EXACT_LIMIT = 27
 REUSE_LIMIT = 24
 MASK = (1 << WIDTH) - 1
-QUIET_INPUTS = ("scan_en", "test_mode")
+QUIET_INPUTS = ("scan_en",)
 
 
 # Liberty: pin directions and functions, and which cells hold state
