@@ -452,7 +452,7 @@ registers              INGEST_STALLS (0x02C) and REPORT_STALLS (0x030), read
 ID                     0x43430101; ID[7:0] is the revision (0x00 in 1.0).
                        Drivers compare ID[31:8] with 0x434301 and read the
                        revision from ID[7:0]
-pins, outline, budgets none: the same pins in the same places, the same die,
+pins and outline       none: the same pins in the same places, the same die,
                        the same port budgets and scan ports
 top views              new: GDS, Liberty at each corner, netlist,
                        SPEF and both SDCs, in ``build/eco/stall_counters/

@@ -407,3 +407,30 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 20,021
+   * - top-windows-default, -seed1, -2, -seed783, -seed2081, -seed1200, ``drc_windows.rst``
+     - chcomp
+     - window sets of the six clean top draws, taken again on the rebuilt release layout: 1,428 of 2,128 windows, 700 by none
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - 206,419
+   * - eco1-first, ``eco_stall_counters.rst``
+     - chcomp (1.1)
+     - ECO on the routed top, sign-off stopped: equivalence failed on the 40 changed registers (reuse trusted random states), then on 3 (test mode held at 0)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - 206,419
+   * - eco1-record, ``eco_stall_counters.rst``
+     - chcomp (1.1)
+     - whole sign-off, ``--record``: SIGNOFF PASS, 30 checks; frozen 673 added, 121 removed, 0 moved
+     - 0 (+0.0296)
+     - 0
+     - +0.0137
+     - none
+     - 0
+     - 206,419

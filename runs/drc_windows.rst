@@ -92,9 +92,40 @@ Three more top draws ran later on a rebuilt checkout of the release commit
 drew 426 windows and passes with 0 violations (382,518 to 390,520 stock
 markers, not judged). ``scripts/drc_windows.py`` over the three folders
 counts 926 distinct windows of 2,128 among them. The folders of the three
-earlier top draws were not on the rebuilt machine, so the union of all six
-draws was not counted; it is at least 926, and the top's DRC stays a
-sample.
+earlier top draws were not on the rebuilt machine, so their window sets
+were taken again on the rebuilt release layout (the same GDS hash): each
+seed's run was started with ``--only drc`` and its own ``--out``, and
+stopped once it had written its 426 window files, before the deck ran. The
+verdicts stay those of the whole draws above. ``scripts/drc_windows.py``
+over the six sets::
+
+    drc-windows: top-windows-default: 426 windows, 426 new, 426 of 2128 so far
+    drc-windows: top-windows-seed1: 426 windows, 259 new, 685 of 2128 so far
+    drc-windows: top-windows-2: 426 windows, 214 new, 899 of 2128 so far
+    drc-windows: top-windows-seed783: 426 windows, 207 new, 1106 of 2128 so far
+    drc-windows: top-windows-seed2081: 426 windows, 175 new, 1281 of 2128 so far
+    drc-windows: top-windows-seed1200: 426 windows, 147 new, 1428 of 2128 so far
+    drc-windows: 1428 of 2128 windows covered by 6 runs, 700 by none
+
+So the six clean draws of the top cover 1,428 of its 2,128 windows, and
+700 windows were drawn by none; the top's DRC stays a sample.
+
+The windows of the ECO (release 1.1)
+------------------------------------
+
+The ECO of release 1.1 (``runs/eco_stall_counters.rst``) touched 178
+windows: those that hold one of its 673 new cells or a wire of one of its
+1,126 rerouted nets, as ``scripts/drc_windows.py --touched`` lists them from
+the two change reports and the final DEF. The default draw of
+``eco1-record`` is clean. As for the engine, the
+windows of a seed were planned outside the repository from the sign-off
+command's own ranking on the ECO's layout (checked against the window files
+of the default draw and of seed 2: 30 sampled windows of each, all
+predicted). With seed 2 it covers 135 of the 178, and the greedy choice over seeds 3
+to 1,499 gives seeds 831, 1420, 70 and 5, which together reach the last 43.
+Each runs as ``signoff run signoff/chcomp_eco1.toml --only drc --seed N
+--out build/signoff/eco1-drc-seedN``; their results are recorded below as
+they finish.
 
 Every window of the engine
 --------------------------

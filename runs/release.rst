@@ -160,3 +160,39 @@ machine. Nothing in the repository changed for it. A CI run needs about
 
 On the replacement machine, ``.ci/run`` from a fresh clone of ``5814fcf``
 with an empty ``HOME`` gave exit 0 in 14 minutes 45 seconds.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``b83c416``, the commit of the working run
+``eco1-record`` (SIGNOFF PASS, ``--record``, ``runs/eco_stall_counters.rst``).
+Its build tree was made by ``make synth views`` and then ``make
+views-eco1``, and at that commit the release 1.0 files that sign-off reads
+are equal, byte for byte, to those of the table above (by the first 16
+digits of their SHA-256):
+
+==========================================  ====================
+file                                        SHA-256
+==========================================  ====================
+``chcomp_engine/synth/chcomp_engine.v``     ``02754eea96c5cb66``
+``chcomp/synth/chcomp.v``                   ``ad6142b271f60455``
+``chcomp_engine/final/chcomp_engine.def``   ``6f698cfecf17bba7``
+``chcomp/final/chcomp.def``                 ``91a7453eb78b13ee``
+``chcomp_engine/gds/chcomp_engine.gds``     ``21b20026b462f109``
+``chcomp/gds/chcomp.gds``                   ``197a30370b1411df``
+``chcomp_engine/views/...routed.slow.lib``  ``d665c263f78ebb18``
+==========================================  ====================
+
+The project's checks on release 1.1, run at that commit: ``make
+check-eco1`` (0 of 5,892 points differ from the patched synthesis; the
+self-test finds 40 on the start netlist), ``make check-eco1-frozen``
+(equal), ``make flat-timing-eco1`` (PASS: func SS setup +15.71 ps, func FF
+hold +10.82 ps, shift positive), ``make check-handoff-eco1`` (0 of 6
+read-backs failed) and ``make check-withdrawn-handoff-eco1`` (2 files
+clean). The engine's sign-off run of release 1.0 that the levels check and
+flat timing read was made in the same tree (SIGNOFF PASS, 36 minutes on 8
+cores).
+
+``signoff run signoff/chcomp_eco1.toml --release`` at that commit and ``make
+signoff`` from a clean checkout were not complete when this record was
+written; see below for what they gave.
