@@ -55,11 +55,16 @@ flat-timing-self-test:
 
 # release 1.1: the ECO's top with the engine of release 1.0
 ECO1_SIGNOFF_RUN ?= $(BUILD)/signoff/chcomp-eco1
-.PHONY: flat-timing-eco1
-flat-timing-eco1: flat-timing-self-test
-	python3 scripts/flat_timing.py --timer '$(TIMER) -exit {script}' --expected-warning LPN-0068 \
-	  --platform $(KIT_PLATFORM_DIR) --top-run $(ECO1_SIGNOFF_RUN) --engine-run $(ENGINE_SIGNOFF_RUN) \
-	  --threads $(FLAT_TIMING_THREADS) --out $(CHECKS)/flat_timing_eco1
+FLAT_TIMING_ECO1 := python3 scripts/flat_timing.py --timer '$(TIMER) -exit {script}' --expected-warning LPN-0068 \
+  --platform $(KIT_PLATFORM_DIR) --top-run $(ECO1_SIGNOFF_RUN) --engine-run $(ENGINE_SIGNOFF_RUN) \
+  --threads $(FLAT_TIMING_THREADS)
+
+.PHONY: flat-timing-eco1 flat-timing-eco1-self-test
+flat-timing-eco1: flat-timing-eco1-self-test
+	$(FLAT_TIMING_ECO1) --out $(CHECKS)/flat_timing_eco1
+
+flat-timing-eco1-self-test:
+	$(FLAT_TIMING_ECO1) --self-test --out $(CHECKS)/flat_timing_eco1_self_test
 
 # SRAM supply vias against the SRAMs' own bars, read by laypnr (scripts/check_sram_vias.tcl)
 # The top's DRC sees these vias without the memories' metal, so each pad must
