@@ -434,3 +434,12 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 206,419
+   * - eco1-release, ``release.rst``
+     - chcomp (1.1)
+     - whole sign-off with ``--release`` at ``b83c416``: SIGNOFF PASS, 31 checks, record 20 of 20
+     - 0 (+0.0296)
+     - 0
+     - +0.0137
+     - none
+     - 0
+     - 206,419

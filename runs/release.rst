@@ -193,6 +193,25 @@ clean). The engine's sign-off run of release 1.0 that the levels check and
 flat timing read was made in the same tree (SIGNOFF PASS, 36 minutes on 8
 cores).
 
-``signoff run signoff/chcomp_eco1.toml --release`` at that commit and ``make
-signoff`` from a clean checkout were not complete when this record was
-written; see below for what they gave.
+At that commit, in the same tree, ``signoff run signoff/chcomp_eco1.toml
+-j 12 --release --out build/signoff/chcomp-eco1-release`` (run
+``eco1-release``, 64 minutes, beside CI and a seeded DRC draw) applied the
+release bars and compared its figures with the rows ``chcomp-eco1`` of
+``runs/signoff.csv``::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS chcomp-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make signoff``, which now ends with ``make signoff-eco1``, was not run
+from a clean checkout for release 1.1: it needs about four hours, which
+did not fit beside the runs above. Release 1.1 therefore rests on the
+build tree described here, not on a clean-checkout run as release 1.0 does.
+
+CI (``.ci/run``, which now includes the patched bench's ``lock,design,bench``
+run of ``chcomp-eco1``) passed from a clean clone of ``3d7302d`` with an
+empty HOME in 35 minutes, beside the release run on a loaded machine.
