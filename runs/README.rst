@@ -443,3 +443,12 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 206,419
+   * - eco1-drc-seed2, 831, 1420, 70, 5, ``drc_windows.rst``
+     - chcomp (1.1)
+     - drc of the ECO's layout on planned seeds, stopped unfinished (63 to 206 of 426 windows each), no verdict
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - 206,419

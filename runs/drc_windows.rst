@@ -116,16 +116,26 @@ The windows of the ECO (release 1.1)
 The ECO of release 1.1 (``runs/eco_stall_counters.rst``) touched 178
 windows: those that hold one of its 673 new cells or a wire of one of its
 1,126 rerouted nets, as ``scripts/drc_windows.py --touched`` lists them from
-the two change reports and the final DEF. The default draw of
-``eco1-record`` is clean. As for the engine, the
-windows of a seed were planned outside the repository from the sign-off
-command's own ranking on the ECO's layout (checked against the window files
-of the default draw and of seed 2: 30 sampled windows of each, all
-predicted). With seed 2 it covers 135 of the 178, and the greedy choice over seeds 3
-to 1,499 gives seeds 831, 1420, 70 and 5, which together reach the last 43.
-Each runs as ``signoff run signoff/chcomp_eco1.toml --only drc --seed N
---out build/signoff/eco1-drc-seedN``; their results are recorded below as
-they finish.
+the two change reports and the final DEF. The default draw, which
+``eco1-record`` and ``eco1-release`` both ran clean (0 violations, 384,949
+stock markers), covers 119 of them::
+
+    drc-windows: chcomp-eco1: 426 windows, 426 new, 426 of 2128 so far
+    drc-windows: the ECO touched 178 windows (673 cells, the wires of 1126 nets, 0 rerouted nets gone); 119 covered, 59 not
+
+As for the engine, the windows of a seed were planned outside the
+repository from the sign-off command's own ranking on the ECO's layout,
+checked against the window files of the default draw and of seed 2 (30
+sampled windows of each, all predicted). Seed 2 brings the count to 135,
+and the greedy choice over seeds 3 to 1,499 gives seeds 831, 1420, 70 and
+5, which together reach the last 43. The five draws were started as
+``signoff run signoff/chcomp_eco1.toml --only drc --seed N -j 3 --out
+build/signoff/eco1-drc-seedN``, but on a machine shared with the release
+run and CI they drew 30 to 70 windows an hour, and they were stopped
+unfinished (seed 2 at 206 of 426 windows, the others at 63 to 64) to end
+the session's runs in time. None gave a verdict, so 59 of the 178 windows
+that the ECO touched have not been drawn to a verdict; the seeds to draw
+them are those above.
 
 Every window of the engine
 --------------------------

@@ -170,14 +170,18 @@ The ECO touched 178 windows of 10 um: those that hold one of the 673 new
 cells or a wire of one of the 1,126 rerouted nets (``scripts/drc_windows.py
 --touched`` with both change reports and the final DEF). The default draw
 of ``eco1-record`` is clean (0 violations, 384,949 markers in the rules
-that stock blocks break too). The windows of seed 2 on this layout add 277
-to it, and together the two cover 135 of the 178.
+that stock blocks break too) and covers 119 of them. Five more planned
+draws that reach all 178 (seeds 2, 831, 1420, 70 and 5) were started and
+stopped unfinished (``runs/drc_windows.rst``, The windows of the ECO).
 
 What went unchecked
 -------------------
 
-- DRC on 43 of the 178 touched windows: no draw that ran to its end has
-  covered them (see the DRC windows record for the draws after this one).
+- DRC on 59 of the 178 touched windows: no draw that ran to its end has
+  covered them. Seeds 2, 831, 1420, 70 and 5 would; they were stopped
+  unfinished.
+- ``make signoff`` from a clean checkout with release 1.1 in it was not
+  run.
 - Scan: the 67 new registers are plain flip-flops off the scan chains, so
   their faults are not testable by scan; the chains are those of release
   1.0. The scan shift and reset X simulations of ``make signoff`` run on
