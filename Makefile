@@ -126,6 +126,17 @@ signoff-eco1:
 	tclsh scripts/cell_share.tcl $(BUILD)/signoff/chcomp-eco1/layout/final.v || status=1; \
 	exit $$status
 
+# release 1.1 alone from a clean checkout: both levels built to views, the
+# engine's sign-off of release 1.0 (the engine is unchanged in 1.1, and the
+# levels check and flat timing read its run), then signoff-eco1.
+.PHONY: signoff-1.1
+signoff-1.1:
+	$(MAKE) synth views
+	status=0; \
+	signoff run signoff/chcomp_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
+
 # first top drop run, with the SRAMs' estimated power alone in each engine
 signoff-sram-drop:
 	signoff run signoff/chcomp_sram_drop.toml -j $(SIGNOFF_JOBS) --only power,ir --out $(BUILD)/signoff/chcomp-sram-drop
