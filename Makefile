@@ -116,7 +116,7 @@ signoff:
 # release 1.1: the ECO on the routed top, its sign-off with the same bars,
 # and the project's own checks on it. The engine's sign-off run of release
 # 1.0 must be there first, because the levels check and flat timing read it.
-ECO1_SCRIPTS ?= check-eco1 check-eco1-frozen flat-timing-eco1 check-handoff-eco1 check-withdrawn-handoff-eco1
+ECO1_SCRIPTS ?= check-eco1 check-eco1-frozen flat-timing-eco1 check-handoff-eco1 check-withdrawn-handoff-eco1 formal-stall-wrap
 .PHONY: signoff-eco1
 signoff-eco1:
 	$(MAKE) views-eco1
@@ -170,6 +170,13 @@ check-floorplan-lef: $(TOP_VIEWS)/chcomp.lef
 .PHONY: formal-shift
 formal-shift:
 	cd tb/formal && sby -f -d $(abspath $(BUILD))/formal/shift_check shift_check.sby
+
+# unbounded proof of release 1.1's stall counters (count, reset, wrap at
+# 2^32), after its self-test on two broken counters
+.PHONY: formal-stall-wrap
+formal-stall-wrap: $(ECO1)/files.mk
+	scripts/stall_wrap.sh --self-test $(ECO1)/rtl/stall_counter.sv $(BUILD)/formal/stall_wrap_self_test
+	scripts/stall_wrap.sh $(ECO1)/rtl/stall_counter.sv $(BUILD)/formal/stall_wrap
 
 # clock insertion delay and skew at the port registers of both levels
 # The views are read as they stand, so this target never starts a layout step.
@@ -233,6 +240,7 @@ ci:
 	signoff run signoff/chcomp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-chcomp
 	signoff run signoff/chcomp_engine.toml --only $(CI_ENGINE_CHECKS) --out $(BUILD)/signoff/ci-chcomp_engine
 	signoff run signoff/chcomp_eco1.toml --only $(CI_ECO1_CHECKS) --out $(BUILD)/signoff/ci-chcomp-eco1
+	$(MAKE) formal-stall-wrap
 	$(MAKE) place-engine
 	$(MAKE) synth place equivalence equivalence-placed check-withdrawn check-floorplan checks
 	signoff run signoff/chcomp_engine.toml --early $(BUILD)/chcomp_engine/place/chcomp_engine.def --out $(BUILD)/signoff/ci-chcomp_engine.early

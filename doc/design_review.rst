@@ -438,10 +438,12 @@ requirements and these documents alone.
      - The wrap at 2^32 is never reached in simulation, and software had
        no rule for how often to read.
      - minor
-     - The interface states the 3.88 s wrap at one count a cycle. No
-       formal check of the wrap was added.
-     - Open: the wrap is checked by the sign-off equivalence with the RTL
-       only.
+     - The interface states the 3.88 s wrap at one count a cycle. An
+       unbounded formal check of the counter module proves the count
+       modulo 2^32, the reset and the wrap from 0xFFFFFFFF to 0, and
+       fails on a counter that saturates.
+     - ``make formal-stall-wrap``; the netlist follows the RTL by the
+       sign-off equivalence.
    * - E9
      - The ECO record and run named in the documents were not in the
        repository.

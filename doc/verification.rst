@@ -822,6 +822,19 @@ first; the held-off report word at the end of a core reset in
 ``revision`` now catch them. A bench with one extra expected report stall
 fails (``REPORT_STALLS reads 12558, the ports gave 12559 to 12559``).
 
+The counters' arithmetic has its own formal check, ``make
+formal-stall-wrap`` (``eco/stall_counters/formal``, run by the solver
+that the bounded check of the shift hand-over uses). It takes the patched
+``stall_counter`` with two register stages, as at the ingest port, and with
+one, as at the report port, from any starting value, and proves by
+induction at depth 8 that each cycle the count steps by the stall seen the
+number of stages plus one cycles earlier, modulo 2^32, and that a core
+reset clears it; a cover reaches the step from 0xFFFFFFFF to 0. Its
+self-test runs two broken counters, one that stops at 0xFFFFFFFF and one
+that counts the stall without its stages; both fail the proof. The proof
+is of the module: which number of stages ``chcomp`` gives each instance is
+checked by the bench and the sign-off equivalence only.
+
 Weaknesses of the 1.1 bench, not mended:
 
 - The status answer is captured about 2 ``pclk`` and 3 ``clk`` cycles
@@ -830,6 +843,9 @@ Weaknesses of the 1.1 bench, not mended:
   latencies of the interface description (three and two cycles) are not
   checked (an ingest counter with one stage instead of two survived).
 - The counters reach about 2^15 in the runs, so the wrap at 2^32 is never
-  reached and a stuck upper bit is caught only where it sticks at 1.
+  reached in simulation and a stuck upper bit is caught by the bench only
+  where it sticks at 1; the formal check above proves the wrap and every
+  bit on the RTL, and the sign-off equivalence carries that to the
+  netlist.
 - The clearing of the ingest stages by a core reset is shown only in
   ``revision``, with ``CTRL.enable`` at 0.

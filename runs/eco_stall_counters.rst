@@ -189,5 +189,7 @@ What went unchecked
 - A core reset during a status read (review finding E1) can return a mix
   of the old status word and 0, a hazard of release 1.0 that the change
   leaves as it is.
-- The wrap of the counters at 2^32 is never reached in simulation; the
-  sign-off equivalence with the RTL covers it.
+- The wrap of the counters at 2^32 is never reached in simulation. The
+  formal check ``make formal-stall-wrap`` proves it on the counter
+  module (both stage counts, any starting value), and the sign-off
+  equivalence holds the netlist to that RTL.

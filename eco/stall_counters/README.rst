@@ -21,6 +21,11 @@ patch          content
                and the plusargs in ``design.json``
 =============  ==============================================================
 
+``formal/`` holds the unbounded check of the counter module
+(``make formal-stall-wrap``, through ``scripts/stall_wrap.sh``): the count
+steps by the registered stall modulo 2^32 from any start, a core reset
+clears it, and the wrap from 0xFFFFFFFF to 0 is reached.
+
 The ingest ports are on the west edge and the status bridge on the east,
 so the ingest stall takes two register stages across the die and the
 report stall one. The ECO and its figures are recorded in
