@@ -31,9 +31,13 @@ RTL_FAULTS = [
     ("top, both resets", "rtl/report_format.sv", "      count <= 3'd0;\n", "report_valid is x"),
 ]
 
-# Self-test fault in a netlist: the D input of the ing_ready flop left open,
-# so its reset value never loads.
-NETLIST_FAULT = ("engine", "chcomp_engine.v", "u_ingest.ing_ready", "ing_ready is x")
+# Self-test faults in a netlist: the D input of a flop left open, so its
+# reset value never loads. The engine's ing_ready serves both releases; bit 0
+# of REPORT_STALLS is release 1.1's, seen by the read of 0x030.
+NETLIST_FAULTS = {
+    "engine": ("engine", "chcomp_engine.v", "u_ingest.ing_ready", "ing_ready is x"),
+    "report-stalls": ("top, both resets", "chcomp.v", "u_report_stalls.count[0]", "at address 0x030"),
+}
 
 
 class CheckError(Exception):
@@ -93,7 +97,7 @@ def run_level(args, run, design_set, log_path):
         files = netlist_files(design_set, design)
     else:
         files = [design_set / path for path in design_files(design)] + [ROOT / CLOCK_GATE]
-    files += [ROOT / path for path in MEMORIES + [bench_file]]
+    files += [ROOT / path for path in MEMORIES] + [args.bench_root / bench_file]
     return simulate(args.simulate, files, bench, plusargs, log_path, args.timeout)
 
 
@@ -111,7 +115,7 @@ def expect_failure(args, run, design_set, symptom, what, out):
 def self_test(args, out):
     problems = []
     if args.netlists:
-        level, netlist, flop, symptom = NETLIST_FAULT
+        level, netlist, flop, symptom = NETLIST_FAULTS[args.netlist_fault]
         copy = out / "self_test" / "netlists"
         copy.mkdir(parents=True)
         for source in args.netlists.glob("*.v"):
@@ -151,6 +155,10 @@ def main():
                         help="simulator command with {files} (a file list) and {top} (the bench)")
     parser.add_argument("--netlists", type=Path,
                         help="folder with cells.v, chcomp_engine.v and chcomp.v, as the scan shift check leaves it")
+    parser.add_argument("--bench-root", type=Path, default=ROOT,
+                        help="folder whose tb/check holds the benches (release 1.1: its patched copy)")
+    parser.add_argument("--netlist-fault", choices=sorted(NETLIST_FAULTS), default="engine",
+                        help="the flop whose D input the netlist self-test leaves open")
     parser.add_argument("--out", default="build/vscripts/reset_x")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each simulator run")
     parser.add_argument("--self-test", action="store_true",
@@ -163,6 +171,7 @@ def main():
     out.mkdir(parents=True)
     if args.netlists:
         args.netlists = args.netlists.resolve()
+    args.bench_root = args.bench_root.resolve()
 
     try:
         if args.self_test:
@@ -173,6 +182,8 @@ def main():
             for design in ("designs/chcomp_engine.json", "design.json"):
                 files = netlist_files(args.netlists, design)
                 log(f"netlist {files[-1]}, sha256 {digest([files[-1]])}")
+            benches = sorted({args.bench_root / run[3] for run in RUNS})
+            log(f"benches {', '.join(str(path) for path in benches)}, sha256 {digest(benches)}")
         else:
             for design in ("designs/chcomp_engine.json", "design.json"):
                 paths = [ROOT / path for path in design_files(design)]

@@ -611,6 +611,8 @@ def main():
     parser.add_argument("--simulate", required=True,
                         help="simulator command with {files} (a file list) and {top} (the bench)")
     parser.add_argument("--out", default="build/vscripts/scan_shift")
+    parser.add_argument("--top-def", type=Path,
+                        help="the top's DEF (default <build>/chcomp/place/chcomp.def; release 1.1: the ECO's final DEF)")
     parser.add_argument("--level", choices=("engine", "top", "all"), default="all")
     parser.add_argument("--window", type=int, default=256, help="pattern bits compared on each chain")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each simulator run")
@@ -630,7 +632,7 @@ def main():
 
         # netlists from the placed DEF files
         engine_def = build / ENGINE / "place" / f"{ENGINE}.def"
-        top_def = build / TOP / "place" / f"{TOP}.def"
+        top_def = args.top_def or build / TOP / "place" / f"{TOP}.def"
         engine_lef = build / ENGINE / "views" / f"{ENGINE}.lef"
         if not engine_def.exists():
             raise CheckError(f"no placed engine: {engine_def}")

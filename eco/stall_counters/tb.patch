@@ -672,3 +672,18 @@ index a8099c6..4d32206 100644
    end
  
  endmodule
+diff --git a/tb/check/reset_x_tb.sv b/tb/check/reset_x_tb.sv
+--- a/tb/check/reset_x_tb.sv
++++ b/tb/check/reset_x_tb.sv
+@@ -102,9 +102,9 @@
+     apb_write <= 1'b0;
+   endtask
+ 
+-  // every register, one unmapped and one unaligned address
++  // every register of revision 1.1, one unmapped and one unaligned address
+   task automatic read_all();
+-    for (int offset = 0; offset <= 'h28; offset += 4) begin
++    for (int offset = 0; offset <= 'h30; offset += 4) begin
+       apb_transfer(1'b0, 12'(offset), '0);
+     end
+     apb_transfer(1'b0, 12'h100, '0);
