@@ -77,3 +77,28 @@ sram-vias: sram-vias-self-test
 
 sram-vias-self-test:
 	ODB=$(ENGINE_ROUTED_ODB) SELF_TEST=1 $(TIMER) -exit scripts/check_sram_vias.tcl 2>&1 | grep -E 'sram-vias:|ERROR|Error'
+
+# Release 1.1: the scan shift on the ECO's routed top (chains of release 1.0,
+# the engine unchanged), and the reset X check on those netlists with the
+# patched copy's bench, which also reads 0x02C and 0x030; its self-test opens
+# the D input of REPORT_STALLS bit 0.
+ECO1_TOP_DEF := $(ECO1)/layout/final/chcomp.def
+
+.PHONY: checks-eco1 scan-shift-eco1 scan-shift-eco1-self-test reset-x-netlist-eco1 reset-x-netlist-eco1-self-test
+checks-eco1: scan-shift-eco1 reset-x-netlist-eco1
+
+scan-shift-eco1: scan-shift-eco1-self-test
+	python3 scripts/scan_shift.py --build $(BUILD) --top-def $(ECO1_TOP_DEF) --kit $(KIT)/kit.mk \
+	  --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/scan_shift_eco1
+
+scan-shift-eco1-self-test: $(ECO1_TOP_DEF)
+	python3 scripts/scan_shift.py --self-test --build $(BUILD) --top-def $(ECO1_TOP_DEF) --kit $(KIT)/kit.mk \
+	  --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/scan_shift_eco1_self_test
+
+reset-x-netlist-eco1: reset-x-netlist-eco1-self-test
+	python3 scripts/reset_x.py --netlists $(CHECKS)/scan_shift_eco1 --bench-root $(ECO1) \
+	  --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/reset_x_netlist_eco1
+
+reset-x-netlist-eco1-self-test: scan-shift-eco1
+	python3 scripts/reset_x.py --self-test --netlist-fault report-stalls --netlists $(CHECKS)/scan_shift_eco1 \
+	  --bench-root $(ECO1) --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/reset_x_netlist_eco1_self_test
