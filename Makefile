@@ -116,7 +116,7 @@ signoff:
 # release 1.1: the ECO on the routed top, its sign-off with the same bars,
 # and the project's own checks on it. The engine's sign-off run of release
 # 1.0 must be there first, because the levels check and flat timing read it.
-ECO1_SCRIPTS ?= check-eco1 check-eco1-frozen flat-timing-eco1 check-handoff-eco1 check-withdrawn-handoff-eco1 formal-stall-wrap
+ECO1_SCRIPTS ?= check-eco1 check-eco1-frozen flat-timing-eco1 check-handoff-eco1 check-withdrawn-handoff-eco1 formal-stall-wrap checks-eco1
 .PHONY: signoff-eco1
 signoff-eco1:
 	$(MAKE) views-eco1

@@ -18,6 +18,9 @@ target                         runs
 ``make reset-x-netlist``       self-test, then the reset X check on the
                                netlists that ``scan-shift`` wrote
 ``make checks``                all three
+``make checks-eco1``           release 1.1: the scan shift check and the
+                               reset X check on the ECO's routed top, each
+                               after its self-test
 =============================  ==============================================
 
 Output goes to ``build/vscripts/``, one folder a run, with a log for every
@@ -191,6 +194,32 @@ and the 8,073 scan flops of the engine and 4,594 of the top are all on a
 chain. The self-tests found every planted fault. Note that chain 32 is more
 than twice as long as an engine chain, so it sets the top's shift time at
 4,519 cycles a load.
+
+Release 1.1
+-----------
+
+``make checks-eco1`` runs both netlist checks on the ECO's routed top
+(``build/eco/stall_counters/layout/final/chcomp.def``) with the placed
+engine, which release 1.1 leaves as it is. The netlist writer leaves out
+the fill cells of the routed DEF (1,230,256 of them; a placed DEF has
+none). The reset X runs take the patched copy's bench, whose reads run from
+``0x000`` to ``0x030`` and so include INGEST_STALLS and REPORT_STALLS.
+
+In the working tree on 2026-12-23, from the ECO build of release 1.1:
+
+* Scan shift: the same 34 chains as release 1.0, of the same lengths
+  (chain 32 4,519 flops, chain 33 75), every chain passed with no wrong or
+  unknown bit, and the self-test found every broken chain. The 67 flops
+  that the ECO added are on no chain.
+* Reset X on the netlists: the engine and the three top runs passed, with
+  15, 31 and 30 reads; 0x02C and 0x030 read 0 after every reset and ID
+  reads 43430101. Its self-test opens the D input of REPORT_STALLS bit 0,
+  and the read of 0x030 then fails; with release 1.0's bench, which does
+  not read 0x030, the same fault passed, which is why the copy's bench is
+  used.
+
+The reset X check on the RTL (``make reset-x``) still reads release 1.0's
+RTL only.
 
 Not covered
 -----------

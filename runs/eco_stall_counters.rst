@@ -184,8 +184,10 @@ What went unchecked
   run.
 - Scan: the 67 new registers are plain flip-flops off the scan chains, so
   their faults are not testable by scan; the chains are those of release
-  1.0. The scan shift and reset X simulations of ``make signoff`` run on
-  release 1.0's netlists, not on 1.1.
+  1.0. ``make checks-eco1`` shifts every chain of the ECO's routed top and
+  runs the reset X check on its netlists with the patched bench (Reset and
+  scan checks, Release 1.1); the reset X check on the RTL reads release
+  1.0's RTL only.
 - A core reset during a status read (review finding E1) can return a mix
   of the old status word and 0, a hazard of release 1.0 that the change
   leaves as it is.
