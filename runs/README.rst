@@ -452,3 +452,12 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - n/a
      - 206,419
+   * - release-1.1, ``release.rst``
+     - both (1.1)
+     - ``make signoff-1.1`` from a clean checkout at ``df16f24``, release bars: SIGNOFF PASS for chcomp_engine (29 checks) and chcomp-eco1 (31 checks, record 20 of 20), exit 0 in 126 minutes
+     - 0 (+0.0296)
+     - 0
+     - +0.0137
+     - none
+     - 0
+     - 206,419

@@ -180,8 +180,9 @@ What went unchecked
 - DRC on 59 of the 178 touched windows: no draw that ran to its end has
   covered them. Seeds 2, 831, 1420, 70 and 5 would; they were stopped
   unfinished.
-- ``make signoff`` from a clean checkout with release 1.1 in it was not
-  run.
+- ``make signoff`` with both releases was not run from a clean checkout;
+  release 1.1's own target ``make signoff-1.1`` was, at ``df16f24``
+  (SIGNOFF PASS for the engine and ``chcomp-eco1``, ``runs/release.rst``).
 - Scan: the 67 new registers are plain flip-flops off the scan chains, so
   their faults are not testable by scan; the chains are those of release
   1.0. ``make checks-eco1`` shifts every chain of the ECO's routed top and

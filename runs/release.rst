@@ -207,10 +207,69 @@ release bars and compared its figures with the rows ``chcomp-eco1`` of
     PASS  record       20 of 20 items passed
     SIGNOFF PASS chcomp-eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
-``make signoff``, which now ends with ``make signoff-eco1``, was not run
-from a clean checkout for release 1.1: it needs about four hours, which
-did not fit beside the runs above. Release 1.1 therefore rests on the
-build tree described here, not on a clean-checkout run as release 1.0 does.
+The release run of release 1.1 from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs release 1.0's top sign-off and checks before
+release 1.1's, about four hours in all. Release 1.1 has its own target,
+``make signoff-1.1`` (commit ``df16f24``): ``make synth views``, the
+engine's sign-off with the release bars (the engine is release 1.0's and
+unchanged, and the levels check and flat timing of release 1.1 read its
+run), then ``make signoff-eco1``. Between ``b83c416`` and ``df16f24`` only
+documents, run records, that target and the flat timing self-test of
+release 1.1 changed; no RTL, patch, constraint, layout script or sign-off
+configuration did.
+
+Commit ``df16f24``, in a fresh clone with ``build/`` linked to an empty
+folder: ``make signoff-1.1 SIGNOFF_JOBS=9``, started at 00:44 and ended at
+02:50 UTC on 2026-12-23, 7,534 seconds (126 minutes), exit status 0, with
+13.1 GB in its largest process. Seeded DRC draws of the ECO ran beside it
+on 6 of the 15 cores. The engine's sign-off took about 27 minutes and
+release 1.1's (``chcomp-eco1``) 66, its DRC of the default draw being the
+last check to end. Verdict lines::
+
+    SIGNOFF PASS chcomp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chcomp-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ``record`` check of ``chcomp-eco1`` passed 20 of 20 figures against
+``runs/signoff.csv``. Of the 108 figures of its report, 106 equal those of
+``eco1-record`` and 107 those of ``eco1-release``; the others are the RTL
+simulation time (8.92 s) and, against ``eco1-record``, the mutant score
+(93.3% against 96.7%, since a release counts the design's bench alone). The
+engine's 95 figures equal those of its working run but for the simulation
+time and the mutant scores of the bench alone (all 96.7%, control 85.0%),
+as in release 1.0's release run.
+
+The build of the clean checkout gave these files, by the first 16 digits of
+their SHA-256, equal to the working tree's build of ``b83c416``:
+
+==================================================  ====================
+file                                                SHA-256
+==================================================  ====================
+``chcomp_engine/synth/chcomp_engine.v``             ``02754eea96c5cb66``
+``chcomp/synth/chcomp.v``                           ``ad6142b271f60455``
+``chcomp_engine/final/chcomp_engine.def``           ``6f698cfecf17bba7``
+``chcomp/final/chcomp.def``                         ``91a7453eb78b13ee``
+``chcomp_engine/gds/chcomp_engine.gds``             ``21b20026b462f109``
+``chcomp/gds/chcomp.gds``                           ``197a30370b1411df``
+``chcomp_engine/views/...routed.slow.lib``          ``d665c263f78ebb18``
+``eco/stall_counters/synth/chcomp.v``               ``acea435b4025ad44``
+``eco/stall_counters/layout/final/chcomp.def``      ``6b95e4139d11dafc``
+``eco/stall_counters/layout/gds/chcomp.gds``        ``5f0d177261ff9021``
+``eco/stall_counters/handoff/chcomp/chcomp.lef``    ``ec6d22b93efd7c17``
+==================================================  ====================
+
+The project's checks of ``signoff-eco1`` in the same run, from its log:
+``check-eco1`` (self-test: 40 of 5,892 points differ on the start netlist;
+then 0 differ), ``check-eco1-frozen`` (121 removed cells, equal to the
+committed table), ``flat-timing-eco1`` (self-test caught every planted
+fault; func SS setup +15.71 ps, func FF hold +10.82 ps, shift SS and FF
+positive), ``check-handoff-eco1`` (0 of 6 read-backs failed),
+``check-withdrawn-handoff-eco1`` (2 files, none references the withdrawn
+shape) and the cell share of the final netlist (SLVT 4.2%, limit 35%).
+``formal-stall-wrap`` and ``checks-eco1`` joined ``signoff-eco1`` after
+``df16f24`` and were run in the working tree on the same ECO build
+(``doc/verification.rst`` and ``doc/checks.rst``, Release 1.1).
 
 CI (``.ci/run``, which now includes the patched bench's ``lock,design,bench``
 run of ``chcomp-eco1``) passed from a clean clone of ``3d7302d`` with an
