@@ -268,8 +268,11 @@ positive), ``check-handoff-eco1`` (0 of 6 read-backs failed),
 ``check-withdrawn-handoff-eco1`` (2 files, none references the withdrawn
 shape) and the cell share of the final netlist (SLVT 4.2%, limit 35%).
 ``formal-stall-wrap`` and ``checks-eco1`` joined ``signoff-eco1`` after
-``df16f24`` and were run in the working tree on the same ECO build
-(``doc/verification.rst`` and ``doc/checks.rst``, Release 1.1).
+``df16f24``. The same clone, brought to ``2acd923``, ran ``make
+formal-stall-wrap checks-eco1`` in its build in 2.5 minutes, rebuilding
+nothing: the proof and its self-test, the scan shift of all 34 chains and
+the reset X runs passed, each after its self-test (Verification, Release
+1.1, and Reset and scan checks, Release 1.1).
 
 CI (``.ci/run``, which now includes the patched bench's ``lock,design,bench``
 run of ``chcomp-eco1``) passed from a clean clone of ``3d7302d`` with an
