@@ -445,7 +445,7 @@ record says otherwise, in ns. Area is the core area in um².
      - 206,419
    * - eco1-drc-seed2, 831, 1420, 70, 5, ``drc_windows.rst``
      - chcomp (1.1)
-     - drc of the ECO's layout on planned seeds, stopped unfinished (63 to 206 of 426 windows each), no verdict
+     - drc of the ECO's layout on a first plan of seeds, stopped unfinished (63 to 206 of 426 windows each), no verdict; folders deleted
      - n/a
      - n/a
      - n/a
@@ -458,6 +458,15 @@ record says otherwise, in ns. Area is the core area in um².
      - 0 (+0.0296)
      - 0
      - +0.0137
+     - none
+     - 0
+     - 206,419
+   * - eco1-drc-s831, -s978, -s3133, -s39, ``drc_windows.rst``
+     - chcomp (1.1)
+     - drc of the ECO's layout on planned seeds 831, 978, 3133 and 39: each clean; with the default draw all 178 windows that the ECO touched (1,247 of 2,128 in all)
+     - n/a
+     - n/a
+     - n/a
      - none
      - 0
      - 206,419

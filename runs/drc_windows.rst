@@ -124,18 +124,51 @@ stock markers), covers 119 of them::
     drc-windows: the ECO touched 178 windows (673 cells, the wires of 1126 nets, 0 rerouted nets gone); 119 covered, 59 not
 
 As for the engine, the windows of a seed were planned outside the
-repository from the sign-off command's own ranking on the ECO's layout,
-checked against the window files of the default draw and of seed 2 (30
-sampled windows of each, all predicted). Seed 2 brings the count to 135,
-and the greedy choice over seeds 3 to 1,499 gives seeds 831, 1420, 70 and
-5, which together reach the last 43. The five draws were started as
-``signoff run signoff/chcomp_eco1.toml --only drc --seed N -j 3 --out
-build/signoff/eco1-drc-seedN``, but on a machine shared with the release
-run and CI they drew 30 to 70 windows an hour, and they were stopped
-unfinished (seed 2 at 206 of 426 windows, the others at 63 to 64) to end
-the session's runs in time. None gave a verdict, so 59 of the 178 windows
-that the ECO touched have not been drawn to a verdict; the seeds to draw
-them are those above.
+repository from the sign-off command's own ranking on the ECO's layout (a
+planning step that ran no deck and judged nothing), checked against the
+window files of the default draw and of seed 2 (30 sampled windows of
+each, all predicted). A first plan (seeds 2, 831, 1420, 70 and 5) was
+started on a loaded machine and stopped unfinished, with no verdict; those
+folders were deleted. The second plan took, one at a time over seeds 1 to
+3,999, the seed that added the most touched windows not yet drawn: seeds
+831, 978, 3133 and 39 (33, 14, 9 and 3 of the 59). Each ran on the layout
+of release 1.1 as::
+
+    signoff run signoff/chcomp_eco1.toml --only drc --seed N -j K --out build/signoff/eco1-drc-sN
+
+831 and 978 with ``-j 3`` beside the clean-checkout release run (01:23 to
+03:39 UTC on 2026-12-23, 136 minutes each), 3133 and 39 with ``-j 4``
+after it (02:50 to 04:40, 109 minutes each). Every run read the GDS of
+``eco1-record`` (SHA-256 ``5f0d177261ff9021``, the same in the clean
+checkout's build), held it to the database (``gds/wires`` and ``gds/cells``
+pass) and passed the deck with 0 violations. The windows were counted from
+the runs' own window files, not from the plan::
+
+    drc-windows: chcomp-eco1: 426 windows, 426 new, 426 of 2128 so far
+    drc-windows: eco1-drc-s831: 426 windows, 252 new, 678 of 2128 so far
+    drc-windows: eco1-drc-s978: 426 windows, 238 new, 916 of 2128 so far
+    drc-windows: eco1-drc-s3133: 426 windows, 168 new, 1084 of 2128 so far
+    drc-windows: eco1-drc-s39: 426 windows, 163 new, 1247 of 2128 so far
+    drc-windows: 1247 of 2128 windows covered by 5 runs, 881 by none
+    drc-windows: the ECO touched 178 windows (673 cells, the wires of 1126 nets, 0 rerouted nets gone); 178 covered, 0 not
+
+=====================  ======  ==========  ==========  ==================
+run                    seed    touched     violations  stock markers
+                               windows
+                               new
+=====================  ======  ==========  ==========  ==================
+``chcomp-eco1``        none    119         0           384,949
+``eco1-drc-s831``      831     33          0           376,527
+``eco1-drc-s978``      978     14          0           385,842
+``eco1-drc-s3133``     3133    9           0           384,416
+``eco1-drc-s39``       39      3           0           386,715
+=====================  ======  ==========  ==========  ==================
+
+So the deck has run over every one of the 178 windows that the ECO
+touched, on the layout of release 1.1, and none has a marker outside the
+rules that stock blocks break too. The five draws together cover 1,247 of
+the top's 2,128 windows; the other 881, which the ECO did not touch, stay
+a sample, as for release 1.0.
 
 Every window of the engine
 --------------------------
@@ -144,10 +177,10 @@ Random seeds could not finish the job. A window's chance in the draw
 grows with its signal wires, and 20 of the engine's windows hold none,
 so the 25 rarest windows each come up in 0.55 to 1% of the seeds. The
 draw is fixed by the seed and the routed layout, though, so the windows
-of a seed can be known before the deck runs. We evaluated the sign-off command's own window
-ranking on the release layout for seeds 0 to 19,999 (a planning step run
-outside the repository, which ran no deck and judged nothing) and picked,
-one at a time, the seed that added the most windows not yet drawn. Sixteen
+of a seed can be known before the deck runs. The sign-off command's own window
+ranking was evaluated on the release layout for seeds 0 to 19,999 (a planning step run
+outside the repository, which ran no deck and judged nothing), and the seed
+that added the most windows not yet drawn was picked, one at a time. Sixteen
 seeds reached the 66 windows that the ten earlier draws had left. Each ran
 as::
 

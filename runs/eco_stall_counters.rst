@@ -170,16 +170,19 @@ The ECO touched 178 windows of 10 um: those that hold one of the 673 new
 cells or a wire of one of the 1,126 rerouted nets (``scripts/drc_windows.py
 --touched`` with both change reports and the final DEF). The default draw
 of ``eco1-record`` is clean (0 violations, 384,949 markers in the rules
-that stock blocks break too) and covers 119 of them. Five more planned
-draws that reach all 178 (seeds 2, 831, 1420, 70 and 5) were started and
-stopped unfinished (``runs/drc_windows.rst``, The windows of the ECO).
+that stock blocks break too) and covers 119 of them. Four planned draws,
+seeds 831, 978, 3133 and 39 (``eco1-drc-s831`` and so on, each ``--only
+drc`` with its own ``--out``), covered the other 59, each clean with 0
+violations, on the same GDS: ``scripts/drc_windows.py`` counts 178 covered
+and 0 not (``runs/drc_windows.rst``, The windows of the ECO). A first set
+of planned draws had been stopped unfinished and gave no verdict.
 
 What went unchecked
 -------------------
 
-- DRC on 59 of the 178 touched windows: no draw that ran to its end has
-  covered them. Seeds 2, 831, 1420, 70 and 5 would; they were stopped
-  unfinished.
+- DRC of the top's windows that the ECO did not touch: the five clean
+  draws of release 1.1 cover 1,247 of the 2,128, and 881 were drawn by
+  none.
 - ``make signoff`` with both releases was not run from a clean checkout;
   release 1.1's own target ``make signoff-1.1`` was, at ``df16f24``
   (SIGNOFF PASS for the engine and ``chcomp-eco1``, ``runs/release.rst``).
