@@ -277,3 +277,7 @@ the reset X runs passed, each after its self-test (Verification, Release
 CI (``.ci/run``, which now includes the patched bench's ``lock,design,bench``
 run of ``chcomp-eco1``) passed from a clean clone of ``3d7302d`` with an
 empty HOME in 35 minutes, beside the release run on a loaded machine.
+
+CI with the formal check of the stall counters (``make formal-stall-wrap``
+inside ``make ci``) passed from a clean clone of ``712fabd`` with an empty
+HOME in 28 minutes (exit 0), beside two seeded DRC draws on 8 cores.
