@@ -62,6 +62,11 @@ $(ECO1)/files.mk: $(ECO1)/inputs.sha
 
 include $(ECO1)/files.mk
 
+# release 1.2: scan ECO on the routed top of release 1.1, which puts the
+# registers that 1.1 added on the clk chain. Its RTL and bench are release
+# 1.1's patched copy.
+ECO2 := $(BUILD)/eco/scan_chains
+
 # results of each stage, made by the rules in tools/
 SYNTH_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 LANES_NETLISTS := $(foreach lanes,1 2,$(BUILD)/chcomp_engine/synth_lanes$(lanes)/chcomp_engine.v)
@@ -111,6 +116,7 @@ signoff:
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	for level in $(LEVELS); do tclsh scripts/cell_share.tcl $(BUILD)/signoff/$$level/layout/final.v || status=1; done; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 # release 1.1: the ECO on the routed top, its sign-off with the same bars,
@@ -136,6 +142,39 @@ signoff-1.1:
 	signoff run signoff/chcomp_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
+
+# release 1.2: the scan ECO on the routed top of release 1.1, its sign-off
+# with the same bars, and the project's own checks on it. The scan check
+# runs on release 1.0's levels, fails on release 1.1's top as its self-test,
+# and runs on release 1.2's top.
+ECO2_SCRIPTS ?= check-eco2-frozen check-scan check-scan-eco2 flat-timing-eco2 check-handoff-eco2 check-withdrawn-handoff-eco2 checks-eco2
+.PHONY: signoff-eco2
+signoff-eco2:
+	$(MAKE) views-eco2
+	status=0; \
+	signoff run signoff/chcomp_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(ECO2_SCRIPTS) || status=1; \
+	tclsh scripts/cell_share.tcl $(BUILD)/signoff/chcomp-eco2/layout/final.v || status=1; \
+	exit $$status
+
+# release 1.2 alone from a clean checkout: both levels and release 1.1's ECO
+# built to views, the engine's sign-off of release 1.0, then signoff-eco2
+.PHONY: signoff-1.2
+signoff-1.2:
+	$(MAKE) synth views
+	status=0; \
+	signoff run signoff/chcomp_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
+	exit $$status
+
+# The committed [frozen] table of the scan ECO lists the registers that it moved.
+ECO2_FROZEN_REASON := the scan ECO rebuilds each register that was not a scan flop as its scan twin, which is wider, so legalization moves it to the nearest free sites
+
+.PHONY: check-eco2-frozen
+check-eco2-frozen: $(ECO2)/layout/scan/changes.rpt $(ECO2)/layout/eco/changes.rpt
+	python3 signoff/eco_frozen.py --start $(ECO2)/layout/start/chcomp.def --report $^ --moved \
+	  --target check-eco2-frozen --reason "$(ECO2_FROZEN_REASON)" --out $(ECO2)/layout/chcomp_eco2.frozen.toml
+	diff -u signoff/chcomp_eco2.frozen.toml $(ECO2)/layout/chcomp_eco2.frozen.toml
 
 # first top drop run, with the SRAMs' estimated power alone in each engine
 signoff-sram-drop:
@@ -165,6 +204,35 @@ keepout-power-self-test:
 check-floorplan-lef: $(TOP_VIEWS)/chcomp.lef
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py --build $(BUILD) --kit $(KIT_PLATFORM_DIR) --level chcomp --top-lef $<
+
+# every register of the final netlists on a scan chain
+# The netlists are read as they stand, so these targets never start a layout
+# step. The self-test runs on release 1.1's top, whose 67 stall counter
+# flops are on no chain.
+CHECK_SCAN_ENGINE ?= $(BUILD)/chcomp_engine/final/chcomp_engine.v
+CHECK_SCAN_TOP ?= $(BUILD)/chcomp/final/chcomp.v
+CHECK_SCAN_BAD_TOP ?= $(ECO1)/layout/final/chcomp.v
+CHECK_SCAN_OUT ?= $(BUILD)/vscripts/scan_check
+CHECK_SCAN := python3 scripts/check_scan.py --kit $(KIT)/kit.mk
+
+.PHONY: check-scan check-scan-self-test
+check-scan: check-scan-self-test
+	$(CHECK_SCAN) --level engine --netlist $(CHECK_SCAN_ENGINE) | tee $(CHECK_SCAN_OUT)/engine.log
+	$(CHECK_SCAN) --level top --netlist $(CHECK_SCAN_TOP) --engine-netlist $(CHECK_SCAN_ENGINE) \
+	  | tee $(CHECK_SCAN_OUT)/top.log
+
+# release 1.2's top
+.PHONY: check-scan-eco2
+check-scan-eco2: check-scan-self-test $(ECO2)/layout/final/chcomp.v
+	$(CHECK_SCAN) --level top --netlist $(ECO2)/layout/final/chcomp.v --engine-netlist $(CHECK_SCAN_ENGINE) \
+	  | tee $(CHECK_SCAN_OUT)/top_eco2.log
+
+check-scan-self-test:
+	@mkdir -p $(CHECK_SCAN_OUT)
+	! $(CHECK_SCAN) --level top --netlist $(CHECK_SCAN_BAD_TOP) --engine-netlist $(CHECK_SCAN_ENGINE) \
+	  2>&1 | tee $(CHECK_SCAN_OUT)/self_test.log
+	grep -q '^check-scan: top: [0-9]* registers, [0-9]* on chains, 67 off chain, 34 chains' $(CHECK_SCAN_OUT)/self_test.log
+	test "$$(grep -c '^check-scan: top: off chain: u_\(ingest\|report\)_stalls\.' $(CHECK_SCAN_OUT)/self_test.log)" = 67
 
 # bounded check that every transform starts with its own layer's shift
 .PHONY: formal-shift
@@ -225,7 +293,8 @@ cells-by-unit:
 # The engine is placed in a make of its own first, so that the top is synthesized against its view.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ENGINE_CHECKS ?= lock,design,bench,coverage,mutants
-# release 1.1: the patched copy's design and bench
+# release 1.1: the patched copy's design and bench, which release 1.2
+# shares, so 1.2's configuration is only read
 CI_ECO1_CHECKS ?= lock,design,bench
 ci:
 	@mkdir -p $(BUILD)
@@ -240,6 +309,7 @@ ci:
 	signoff run signoff/chcomp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-chcomp
 	signoff run signoff/chcomp_engine.toml --only $(CI_ENGINE_CHECKS) --out $(BUILD)/signoff/ci-chcomp_engine
 	signoff run signoff/chcomp_eco1.toml --only $(CI_ECO1_CHECKS) --out $(BUILD)/signoff/ci-chcomp-eco1
+	signoff validate signoff/chcomp_eco2.toml
 	$(MAKE) formal-stall-wrap
 	$(MAKE) place-engine
 	$(MAKE) synth place equivalence equivalence-placed check-withdrawn check-floorplan checks
@@ -247,3 +317,27 @@ ci:
 	$(MAKE) views-engine-placed
 	signoff run signoff/chcomp.toml --early $(BUILD)/chcomp/place/chcomp.def --out $(BUILD)/signoff/ci-chcomp.early \
 	  -D engine_lef=$(BUILD)/chcomp_engine/views/chcomp_engine.lef -D engine_lib=$(BUILD)/chcomp_engine/views/chcomp_engine_placed
+
+# pictures of the ECOs
+# The area that the ECO changed: added cells in one colour, cells rebuilt
+# with another master in a second, fill and wires left out
+ECO_PICTURE_LEFS = $(addprefix $(KIT_PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef) $(ENGINE_VIEWS)/chcomp_engine.lef
+ECO_PICTURE_AREA := 100 130 340 240
+
+doc/images/eco1_area.png: $(ECO1_LAYOUT)/final/chcomp.def $(ECO1_LAYOUT)/change/changes.rpt $(ECO1_LAYOUT)/eco/changes.rpt scripts/eco_picture.py scripts/shrink_png.py
+	mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) scripts/eco_picture.py --def $< --lef $(ECO_PICTURE_LEFS) --changes $(wordlist 2,3,$^) \
+	  --area $(ECO_PICTURE_AREA) --width 1600 --out $(BUILD)/pictures/eco1_area.png
+	python3 scripts/shrink_png.py $(BUILD)/pictures/eco1_area.png $@ 2
+
+layout-pictures: doc/images/eco1_area.png
+
+# the area that the scan ECO changed, drawn as that of release 1.1
+doc/images/eco2_area.png: $(ECO2_LAYOUT)/final/chcomp.def $(ECO2_LAYOUT)/scan/changes.rpt $(ECO2_LAYOUT)/eco/changes.rpt scripts/eco_picture.py scripts/shrink_png.py
+	mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) scripts/eco_picture.py --def $< --lef $(ECO_PICTURE_LEFS) --changes $(wordlist 2,3,$^) \
+	  --area $(ECO_PICTURE_AREA) --width 1600 --out $(BUILD)/pictures/eco2_area.png
+	python3 scripts/shrink_png.py $(BUILD)/pictures/eco2_area.png $@ 2
+
+layout-pictures: doc/images/eco2_area.png

@@ -218,8 +218,38 @@ In the working tree on 2026-12-23, from the ECO build of release 1.1:
   not read 0x030, the same fault passed, which is why the copy's bench is
   used.
 
-The reset X check on the RTL (``make reset-x``) still reads release 1.0's
-RTL only.
+The reset X check on the RTL reads release 1.1 as well. The target
+``make reset-x-eco1`` takes the file list of
+``build/eco/stall_counters/design.json`` (33 files, sha256
+``a0b6785e2597``) and the copy's bench, and in its run at 06:09 UTC on
+2026-12-23 the engine and the three top runs passed with 15, 31 and 30
+reads, with 0x02C and 0x030 at 0 after every reset. Its self-test takes
+``count <= 32'd0;`` out of the copy's ``rtl/stall_counter.sv``, and both
+stall registers then read X (``apb_rdata is xxxxxxxx at address 0x030``),
+while release 1.0's bench, which stops at 0x028, passed the same fault in a
+trial run.
+
+Release 1.2
+-----------
+
+``make checks-eco2`` runs the scan shift on the routed top of release 1.2
+(``build/eco/scan_chains/layout/final/chcomp.def``) with the engine of
+release 1.0, the reset X check on those netlists with release 1.1's bench,
+and ``make reset-x-eco1``. The scan shift also holds the traced lengths to
+the chain map (``--expect-length 32=4586 --expect-length 33=75``), and its
+self-test cuts chain 32 at the first register of ``u_report_stalls`` that
+the chain reaches, so that the break sits at a bit that the ECO added. In
+the working tree on 2026-12-23, from the ECO build of release 1.2:
+
+- Scan shift self-test: the cut at ``u_report_stalls.count[20]`` (position
+  1,628) fails chain 32 with 257 unknown bits, and chain 21 with its wrong
+  parity, as expected. Scan shift: all 34 chains pass, chain 32 with 4,586
+  flops, not inverted, 257 bits compared, 0 wrong and 0 unknown.
+- Reset X on the netlists: the self-test opens the D input of
+  REPORT_STALLS bit 0 and is caught at 0x030, and the engine and the three
+  top runs pass.
+- Reset X on release 1.1's RTL (``make reset-x-eco1``): its self-test and
+  all four runs pass, as in the run above.
 
 Not covered
 -----------
@@ -235,6 +265,92 @@ Not covered
   it with whichever engine netlist is placed at the time. A change of the
   engine's ports between the two would show as a failed trace or
   elaboration.
+
+Scan coverage
+=============
+
+Every register of both levels belongs on a scan chain, so that a test can
+load and unload it. The scan shift check shows that the chains shift, but
+not that every register is on one. ``scripts/check_scan.py`` reads a
+level's final netlist and the kit's typical Liberty, traces the chains with
+the tracer of ``scripts/scan_shift.py`` and lists every register that no
+chain passes through.
+
+A register is any standard cell whose Liberty entry has an ``ff`` or
+``latch`` group, so plain flops such as ``DFFHQNx1`` count as well as scan
+flops. Clock gates (``ICG``) are left out. A cell without a Liberty entry
+must be an SRAM, the engine, or a fill or tap cell with no connections,
+and any other one fails the check, as does a netlist that can't be read or
+a chain that can't be traced. At the top, chain ``k`` below 32 must pass
+through chain ``k mod 4`` of engine ``k / 4``, whose table is traced from
+the engine netlist given with ``--engine-netlist``. Chains 32 (``clk``) and
+33 (``pclk``) stay at the top. A register kept off the chains by design
+must be listed in ``OFF_CHAIN_BY_DESIGN`` in the script with its reason. It
+is then printed as such and does not fail the check. Release 1.0 scans
+every register, so the list is empty.
+
+``make check-scan`` runs the self-test and then the check on the engine and
+the top of release 1.0, with logs in ``build/vscripts/scan_check/``. Another
+top is checked with ``CHECK_SCAN_TOP=<netlist>``, and ``make
+check-scan-eco2`` checks the top of release 1.2. The self-test runs the
+check on the routed top of release 1.1, whose stall counters were added as
+plain flops, and expects it to fail with exactly 67 registers off chain,
+all in ``u_ingest_stalls`` and ``u_report_stalls``.
+
+The results below come from ``make check-scan`` in the working tree on
+2026-12-23, which took 65 s with its self-test (29 s). Both tops were
+checked with the engine netlist of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 10 10 8 8 8
+
+   * - netlist
+     - registers
+     - on chains
+     - off chain
+     - chains
+     - longest
+     - result
+   * - release 1.0 engine, ``build/chcomp_engine/final/chcomp_engine.v``
+       (sha256 ``7f3c33d67789``)
+     - 8,073
+     - 8,073
+     - 0
+     - 4
+     - 2,019
+     - pass
+   * - release 1.0 top, ``build/chcomp/final/chcomp.v`` (sha256
+       ``e1dff023d419``)
+     - 4,594
+     - 4,594
+     - 0
+     - 34
+     - 4,519
+     - pass
+   * - release 1.1 top, ``build/eco/stall_counters/layout/final/chcomp.v``
+       (sha256 ``05d7c0e1520c``)
+     - 4,661
+     - 4,594
+     - 67
+     - 34
+     - 4,519
+     - fail
+   * - release 1.2 top, ``build/eco/scan_chains/layout/final/chcomp.v``
+       (``make check-scan-eco2``)
+     - 4,661
+     - 4,661
+     - 0
+     - 34
+     - 4,586
+     - pass
+
+The chain lengths agree with the scan shift check. Engine chains 0 to 2
+hold 2,018 flops and chain 3 holds 2,019. At the top, chains 0 to 31 hold
+no flop of the top itself, chain 32 holds 4,519 and chain 33 holds 75. The
+67 registers that release 1.1 leaves off the chains are the 32 count bits
+and 2 stage flops of ``u_ingest_stalls`` and the 32 count bits and 1 stage
+flop of ``u_report_stalls``, all ``DFFHQNx1`` (64 LVT and 3 SLVT).
 
 Flat timing
 ===========

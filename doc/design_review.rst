@@ -450,3 +450,61 @@ requirements and these documents alone.
      - minor
      - The record and the runs table were added with the sign-off runs.
      - ``runs/eco_stall_counters.rst``.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 as signed off (its documents, runs and checks) was reviewed
+the same way, and release 1.2 takes up what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The 67 registers of release 1.1 (the stall stages and both
+       counters) are plain flops on no chain, so the top no longer has
+       full scan and their faults cannot be tested.
+     - serious
+     - Release 1.2, a scan ECO on the routed top of 1.1, rebuilds each
+       as its scan twin and links it into chain 32 (4,586 flops).
+     - ``make check-scan`` (0 off chain on release 1.0's levels and on
+       1.2's top, 67 on 1.1's top as its self-test), ``make
+       checks-eco2``, ``chcomp-eco2``.
+   * - S2
+     - The README put two pages of release narrative before its table
+       of targets against results.
+     - minor
+     - The README opens with the design, the picture and the table, and
+       lists the releases in a few lines. The narrative of each release
+       run is in the runs records.
+     - The README.
+   * - S3
+     - The reset X check on the RTL read release 1.0's RTL only, so the
+       RTL of 1.1, which 1.2 shares, had no four-state reset run.
+     - minor
+     - ``make reset-x-eco1`` runs the check on the patched copy with its
+       bench, after a self-test that takes the count's reset out of the
+       stall counter.
+     - ``make reset-x-eco1``, part of ``make checks-eco2``.
+   * - S4
+     - Still open from release 1.1: the core reset during a status read
+       (E1) and the counters' latency, which the bench does not check
+       (E6).
+     - serious, minor
+     - Not part of release 1.2, which changes no function.
+     - Open, as E1 and E6.
+   * - S5
+     - The picture of release 1.1's changed area was said to highlight
+       the new cells, but the layout viewer in batch mode ignores
+       selections, so the new cells could not be told from the old.
+     - minor
+     - ``scripts/eco_picture.py`` draws the area from the final DEF with
+       added and rebuilt cells in colours of their own, for both ECOs.
+     - ``doc/images/eco1_area.png`` and ``eco2_area.png``
+       (``make layout-pictures``).

@@ -368,6 +368,9 @@ Chains 0 to 31 pass through the engines as the netlist wires them. The
 top's own flops form one chain for each clock: chain 32 for ``clk`` (3,917
 flops in run ``pd-top-8``) and chain 33 for ``pclk`` (75 flops). Each runs
 from west to east in 5.4 um strips, from its scan input to its scan output.
+The routed top of release 1.0 has 4,519 flops on chain 32. Release 1.2's
+scan ECO links the 67 registers of release 1.1 into it next to their
+neighbours, which makes 4,586 (runs record, Scan ECO of release 1.2).
 
 Placement
 ---------

@@ -461,11 +461,75 @@ top views              new: GDS, Liberty at each corner, netlist,
                        release 1.0's
 scan                   the 67 new registers are not on a scan chain, so the
                        chains and their lengths are those of release 1.0
+                       (release 1.2 puts them on chain 32)
 =====================  =======================================================
 
 The top's LEF of release 1.1 is the one of release 1.0, byte for byte
 (``make views-eco1`` against ``make views`` at the same commit), because
 the ECO moved no cell and changed no pin (``runs/eco_stall_counters.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 puts the 67 registers of release 1.1 on the top's ``clk``
+chain, as a scan ECO on the routed top of release 1.1. Nothing of the
+function changes, and the engine is release 1.0's. For chip integration:
+
+=====================  =======================================================
+item                   change from release 1.1
+=====================  =======================================================
+chain 32 (``clk``)     4,586 flops (4,519 in 1.0 and 1.1), not inverting: a
+                       bit shifted into ``scan_in[32]`` leaves
+                       ``scan_out[32]`` 4,586 shifts later with the same
+                       value (in 1.0 and 1.1 it left inverted)
+chains 0 to 31, 33     unchanged: 2,018 or 2,019 flops through each engine,
+                       no register of the top between ``scan_in[4e+k]`` and
+                       the engine pin, and 75 flops on the ``pclk`` chain
+shift time per load    45.86 us at 100 MHz (45.19 us in 1.0 and 1.1)
+registers, pins,       none: the same register map, ID 0x43430101, the same
+outline                pins in the same places, the same die and budgets
+top views              new, in ``build/eco/scan_chains/handoff/chcomp``
+                       (``make views-eco2``); the engine's are release 1.0's
+=====================  =======================================================
+
+Each new register stands in chain 32 next to the old flops that it lies
+among, so the old flops behind it move down the chain and the patterns of
+chain 32 must be generated again from the hand-off netlist of release 1.2.
+The positions below count from ``scan_in[32]`` (position 1 is the flop
+that the port feeds), and the value of the flop at position p reaches
+``scan_out[32]`` after 4,586 - p shifts. Every link runs from a flop's QN
+through buffers alone, so a flop at an odd position holds a shifted bit as
+it entered and one at an even position holds it inverted. They were read back from the routed database by the
+scan ECO stage (``build/eco/scan_chains/layout/scan/chain.rpt``) and agree
+with the scan shift simulation of the final netlist (``make checks-eco2``).
+
+===========  =================================================================
+positions    new registers, in chain order
+===========  =================================================================
+789          ``u_ingest_stalls.stage[0]``
+1406         ``u_ingest_stalls.stage[1]``
+1512-1521    ``u_ingest_stalls.count`` bits 28, 29, 5, 25, 31, 2, 10, 7, 13, 14
+1534-1542    ``u_ingest_stalls.count`` bits 11, 12, 18, 6, 17, 0, 24, 21, 27
+1545-1548    ``u_ingest_stalls.count`` bits 30, 3, 8, 15
+1550         ``u_ingest_stalls.count[16]``
+1608, 1613,  ``u_ingest_stalls.count`` bits 20, 4, 1
+1625
+1628-1633    ``u_report_stalls.count`` bits 20, 6, 7, 0, 14, 13
+1703         ``u_report_stalls.count[15]``
+1750-1751    ``u_report_stalls.count[28]``, ``u_ingest_stalls.count[22]``
+1755         ``u_ingest_stalls.count[23]``
+1757-1760    ``u_ingest_stalls.count`` bits 19, 9, 26, then
+             ``u_report_stalls.count[10]``
+1762         ``u_report_stalls.count[2]``
+1985, 1998,  ``u_report_stalls.count`` bits 27, 9, 31, 21, 24, 30, 16, 25, 29,
+2000, 2005,  8, 4
+2007, 2016,
+2021, 2024,
+2027, 2030,
+2032
+2065-2076    ``u_report_stalls.count[11]``, ``u_report_stalls.stage``, then
+             ``u_report_stalls.count`` bits 3, 22, 19, 26, 23, 5, 18, 1, 12, 17
+===========  =================================================================
 
 Known limits
 ------------

@@ -401,7 +401,11 @@ clock at 100 MHz. Each engine has four chains and the top one chain in each
 clock domain, so the top's ``scan_in`` and ``scan_out`` carry 34 chains:
 bits ``4e`` to ``4e + 3`` for engine ``e``, bit 32 for the top's ``clk``
 chain and bit 33 for its ``pclk`` chain. No chain ends on a synchronizer's
-first stage. Clock gates sit behind one wrapper with its test enable on
+first stage. Every register of both levels is on a chain. From release 1.2
+the ``clk`` chain holds 4,586 flops and does not invert, where release 1.0
+had 4,519 and an inverting chain and release 1.1 left its 67 new registers
+off the chains (integration notes, Release 1.2, which give the positions
+of the new bits). Clock gates sit behind one wrapper with its test enable on
 ``scan_en``; each engine unit with an idle phase, each SRAM, the quantizer
 and the APB register file has one.
 

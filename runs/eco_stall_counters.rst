@@ -60,8 +60,10 @@ Where the new cells went
 .. image:: ../doc/images/eco1_area.png
    :width: 640
 
-The middle channel from x = 100 to 340 um, cells only, the new ones
-highlighted; the black block is the sensor keep-out. Each stall is
+The middle channel from x = 100 to 340 um, cells only (fill left out), with
+the new cells in blue; the empty square is the sensor keep-out. The first
+picture of this record was drawn by the layout viewer in batch mode, which
+ignored the highlight, and was redrawn by ``scripts/eco_picture.py``. Each stall is
 registered where the stream's valid and ready already meet inside the
 block, so no new wire runs to a port. The ingest stage sits at x = 136 um
 beside ingest dispatch, which holds the register behind ``ingest_ready``

@@ -24,12 +24,16 @@ RUNS = [
     ("top, APB reset alone", "design.json", "reset_x_tb", "tb/check/reset_x_tb.sv", ["+reset=apb"]),
 ]
 
-# Self-test faults in the RTL: a reset line taken out of a control flop, one
-# for each level, and the message that must then come.
-RTL_FAULTS = [
-    ("engine", "rtl/ingest.sv", "      ing_ready <= 1'b0;\n", "ing_ready is x"),
-    ("top, both resets", "rtl/report_format.sv", "      count <= 3'd0;\n", "report_valid is x"),
-]
+# Self-test faults in the RTL: a reset line taken out of a control flop, the
+# engine's and one of the top's, and the message that must then come. The
+# stall counters are release 1.1's. Their count reaches no control output, so
+# that fault is seen at the read of REPORT_STALLS (0x030).
+RTL_FAULTS = {
+    "engine": ("engine", "ingest.sv", "      ing_ready <= 1'b0;\n", "ing_ready is x"),
+    "report-format": ("top, both resets", "report_format.sv", "      count <= 3'd0;\n", "report_valid is x"),
+    "report-stalls": ("top, both resets", "stall_counter.sv", "      count <= 32'd0;\n",
+                      "apb_rdata is xxxxxxxx at address 0x030"),
+}
 
 # Self-test faults in a netlist: the D input of a flop left open, so its
 # reset value never loads. The engine's ing_ready serves both releases; bit 0
@@ -54,6 +58,20 @@ def slug(name):
 
 def design_files(design):
     return json.loads((ROOT / design).read_text())["files"]
+
+
+def rtl_files(args, design):
+    """A level's RTL as the top's design file lists it. The engine's files are
+    looked up there by name, so a patched copy supplies both levels."""
+    top = design_files(args.design)
+    if design == "design.json":
+        return top
+    by_name = {Path(path).name: path for path in top}
+    wanted = design_files(design)
+    missing = [path for path in wanted if Path(path).name not in by_name]
+    if missing:
+        raise CheckError(f"{', '.join(missing)} of {design} not listed in {args.design}")
+    return [by_name[Path(path).name] for path in wanted]
 
 
 def digest(paths):
@@ -90,20 +108,21 @@ def simulate(template, files, bench, arguments, log_path, timeout):
     return passed, code, time.time() - started, lines
 
 
-def run_level(args, run, design_set, log_path):
-    """design_set is an RTL folder or, with --netlists, a netlist folder."""
+def run_level(args, run, log_path, netlists=None, patched=None):
+    """patched maps an RTL file to the faulty copy that replaces it."""
     name, design, bench, bench_file, plusargs = run
-    if args.netlists:
-        files = netlist_files(design_set, design)
+    if netlists:
+        files = netlist_files(netlists, design)
     else:
-        files = [design_set / path for path in design_files(design)] + [ROOT / CLOCK_GATE]
+        patched = patched or {}
+        files = [ROOT / patched.get(path, path) for path in rtl_files(args, design)] + [ROOT / CLOCK_GATE]
     files += [ROOT / path for path in MEMORIES] + [args.bench_root / bench_file]
     return simulate(args.simulate, files, bench, plusargs, log_path, args.timeout)
 
 
-def expect_failure(args, run, design_set, symptom, what, out):
+def expect_failure(args, run, symptom, what, out, netlists=None, patched=None):
     log_path = out / f"self_test_{slug(run[0])}.log"
-    passed, code, seconds, lines = run_level(args, run, design_set, log_path)
+    passed, code, seconds, lines = run_level(args, run, log_path, netlists, patched)
     seen = any(symptom in line for line in lines)
     log(f"self-test, {run[0]}: {what}, {'pass' if passed else 'fail'} (exit {code}, {seconds:.1f} s), "
         f"'{symptom}' {'reported' if seen else 'not reported'}")
@@ -128,20 +147,26 @@ def self_test(args, out):
         else:
             (copy / netlist).write_text(broken)
             run = next(entry for entry in RUNS if entry[0] == level)
-            problems += expect_failure(args, run, copy, symptom, f"D input of {flop} left open in {netlist}", out)
+            problems += expect_failure(args, run, symptom, f"D input of {flop} left open in {netlist}", out,
+                                       netlists=copy)
     else:
-        for level, path, line, symptom in RTL_FAULTS:
-            copy = out / "self_test" / slug(level)
-            (copy / "rtl").mkdir(parents=True)
-            for source in (ROOT / "rtl").glob("*.sv"):
-                shutil.copy(source, copy / "rtl" / source.name)
+        for fault in ("engine", args.rtl_fault):
+            level, name, line, symptom = RTL_FAULTS[fault]
+            run = next(entry for entry in RUNS if entry[0] == level)
+            sources = [path for path in rtl_files(args, run[1]) if Path(path).name == name]
+            if len(sources) != 1:
+                problems.append(f"{level}: no single {name} in {args.design}")
+                continue
+            path = sources[0]
             text = (ROOT / path).read_text()
             if text.count(line) != 1:
                 problems.append(f"{level}: the line '{line.strip()}' is not in {path} exactly once")
                 continue
-            (copy / path).write_text(text.replace(line, "", 1))
-            run = next(entry for entry in RUNS if entry[0] == level)
-            problems += expect_failure(args, run, copy, symptom, f"'{line.strip()}' taken out of {path}", out)
+            copy = out / "self_test" / slug(level) / name
+            copy.parent.mkdir(parents=True)
+            copy.write_text(text.replace(line, "", 1))
+            problems += expect_failure(args, run, symptom, f"'{line.strip()}' taken out of {path}", out,
+                                       patched={path: copy})
     for problem in problems:
         log(f"self-test FAIL: {problem}")
     if not problems:
@@ -155,8 +180,13 @@ def main():
                         help="simulator command with {files} (a file list) and {top} (the bench)")
     parser.add_argument("--netlists", type=Path,
                         help="folder with cells.v, chcomp_engine.v and chcomp.v, as the scan shift check leaves it")
+    parser.add_argument("--design", default="design.json",
+                        help="the top's design file, whose file list gives the RTL of both levels "
+                             "(release 1.1: its patched copy's)")
     parser.add_argument("--bench-root", type=Path, default=ROOT,
                         help="folder whose tb/check holds the benches (release 1.1: its patched copy)")
+    parser.add_argument("--rtl-fault", choices=sorted(set(RTL_FAULTS) - {"engine"}), default="report-format",
+                        help="the top's reset line that the RTL self-test takes out, beside the engine's")
     parser.add_argument("--netlist-fault", choices=sorted(NETLIST_FAULTS), default="engine",
                         help="the flop whose D input the netlist self-test leaves open")
     parser.add_argument("--out", default="build/vscripts/reset_x")
@@ -164,6 +194,8 @@ def main():
     parser.add_argument("--self-test", action="store_true",
                         help="plant a reset fault in a scratch copy and expect a failure")
     args = parser.parse_args()
+    if args.netlists and args.design != "design.json":
+        parser.error("--design is for the RTL run, the netlists stand for their own design")
 
     out = Path(args.out).resolve()
     if out.exists():
@@ -182,17 +214,20 @@ def main():
             for design in ("designs/chcomp_engine.json", "design.json"):
                 files = netlist_files(args.netlists, design)
                 log(f"netlist {files[-1]}, sha256 {digest([files[-1]])}")
+        else:
+            engine = [ROOT / path for path in rtl_files(args, "designs/chcomp_engine.json")]
+            top = [ROOT / path for path in rtl_files(args, "design.json")]
+            source = "" if args.design == "design.json" else f" as listed in {args.design}"
+            log(f"RTL of designs/chcomp_engine.json{source}, {len(engine)} files, sha256 {digest(engine)}")
+            log(f"RTL of {args.design}, {len(top)} files, sha256 {digest(top)}")
+        if args.netlists or args.bench_root != ROOT:
             benches = sorted({args.bench_root / run[3] for run in RUNS})
             log(f"benches {', '.join(str(path) for path in benches)}, sha256 {digest(benches)}")
-        else:
-            for design in ("designs/chcomp_engine.json", "design.json"):
-                paths = [ROOT / path for path in design_files(design)]
-                log(f"RTL of {design}, {len(paths)} files, sha256 {digest(paths)}")
 
         failed = 0
         for run in RUNS:
             log_path = out / f"{slug(run[0])}.log"
-            passed, code, seconds, lines = run_level(args, run, args.netlists or ROOT, log_path)
+            passed, code, seconds, lines = run_level(args, run, log_path, args.netlists)
             for line in lines:
                 if line.startswith("reset-x:") and "read 0x" not in line and line.strip() != "reset-x: PASS":
                     print("  " + line)

@@ -2,6 +2,7 @@
 """Scan shift check of the placed, stitched netlists."""
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import os
@@ -367,8 +368,9 @@ def step(netlist, liberty, net, macros):
     return found[0]
 
 
-def trace_chains(netlist, liberty, chains, macros=None):
-    """Length, inversion parity and the elements of every chain."""
+def follow_chains(netlist, liberty, chains, macros=None):
+    """Length, inversion parity and the elements of every chain, and the
+    flops found on them."""
     macros = macros or {}
     table = []
     on_chain = set()
@@ -409,6 +411,12 @@ def trace_chains(netlist, liberty, chains, macros=None):
             net = netlist.resolve(net)
         table.append({"chain": chain, "length": length, "inverted": inversions % 2,
                       "flops": flops, "through": path})
+    return table, on_chain
+
+
+def trace_chains(netlist, liberty, chains, macros=None):
+    """Length, inversion parity and the elements of every chain."""
+    table, on_chain = follow_chains(netlist, liberty, chains, macros)
     loose = [name for name, (cell, _) in netlist.instances.items()
              if classify(cell, liberty)[0] == "scan_flop" and name not in on_chain]
     if loose:
@@ -519,17 +527,22 @@ def summary_lines(lines):
     return [line for line in lines if line.startswith("scan-shift:") or "ERROR" in line or "rror:" in line]
 
 
-def cut_scan_input(netlist_file, netlist, liberty, chain, length, macros, out):
+def cut_scan_input(netlist_file, netlist, liberty, chain, length, macros, out, victim_pattern=None):
     """Scratch copy of a netlist with the scan input of the flop halfway along
-    a chain left open."""
+    a chain left open, or of the first flop on it whose name matches a pattern."""
     victim = None
     net = f"scan_in[{chain}]"
-    for _ in range(length // 2):
+    for _ in range(length if victim_pattern else length // 2):
         kind, name, _, _ = step(netlist, liberty, net, macros)
         if kind != "flop":
             raise CheckError(f"self-test: chain {chain} leaves this level before its middle")
         victim = name
+        if victim_pattern and fnmatch.fnmatchcase(name, victim_pattern):
+            break
         net = netlist.instances[name][1].get(classify(netlist.instances[name][0], liberty)[2])
+    else:
+        if victim_pattern:
+            raise CheckError(f"self-test: no flop of chain {chain} matches {victim_pattern}")
     pattern = re.compile(r"((?:^|\s)\\?" + re.escape(victim) + r"\s+\([^;]*?)\.SI\([^)]*\)", re.S)
     broken, count = pattern.subn(r"\1.SI()", Path(netlist_file).read_text())
     if count != 1:
@@ -582,7 +595,7 @@ def self_test(args, out, models, liberty, engine_file, engine, engine_table, top
     if top is not None:
         top_table = trace_chains(top, liberty, TOP_CHAINS, {ENGINE: engine_table})
         top_broken = cut_scan_input(top_file, top, liberty, 32, top_table[32]["length"], {ENGINE: engine_table},
-                                    broken / "top")
+                                    broken / "top", args.cut_flop)
         wrong = [dict(entry) for entry in top_table]
         wrong[21]["inverted"] ^= 1
         problems += expect_failures(args, bench_files(models, [top_broken, engine_file],
@@ -618,6 +631,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each simulator run")
     parser.add_argument("--self-test", action="store_true",
                         help="break scratch copies of the netlists and chain tables, and expect failures")
+    parser.add_argument("--cut-flop", metavar="PATTERN",
+                        help="in the self-test, cut the top's chain 32 at the first flop whose name matches")
+    parser.add_argument("--expect-length", action="append", default=[], metavar="CHAIN=FLOPS",
+                        help="length that a top chain must have, from the chain map")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
@@ -684,6 +701,12 @@ def main():
                     raise CheckError(f"top chain {entry['chain']} runs through {entry['through']}, "
                                      f"expected one chain of {expected[:-1]}")
             report_table("top", top_table)
+            for expected in args.expect_length:
+                chain, length = (int(value) for value in expected.split("="))
+                if top_table[chain]["length"] != length:
+                    raise CheckError(f"top chain {chain} holds {top_table[chain]['length']} flops, "
+                                     f"the chain map gives {length}")
+                log(f"top: chain {chain} holds {length} flops, as the chain map gives")
             write_table(top_table, out / "top.chains")
             passed, code, seconds, lines = simulate(
                 args.simulate, bench_files(models, [top_file, engine_file], "tb/check/scan_shift_top_tb.sv"),
