@@ -102,3 +102,55 @@ reset-x-netlist-eco1: reset-x-netlist-eco1-self-test
 reset-x-netlist-eco1-self-test: scan-shift-eco1
 	python3 scripts/reset_x.py --self-test --netlist-fault report-stalls --netlists $(CHECKS)/scan_shift_eco1 \
 	  --bench-root $(ECO1) --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/reset_x_netlist_eco1_self_test
+
+# Release 1.1 on the RTL: the reset X check on the patched copy's RTL and
+# bench. Its self-test takes the count's reset out of the stall counters as
+# well as the engine's ing_ready reset.
+ECO1_RESET_X := python3 scripts/reset_x.py --design $(ECO1)/design.json --bench-root $(ECO1) \
+  --simulate '$(RESET_X_SIMULATE)'
+
+.PHONY: reset-x-eco1 reset-x-eco1-self-test
+reset-x-eco1: reset-x-eco1-self-test
+	$(ECO1_RESET_X) --out $(CHECKS)/reset_x_eco1
+
+reset-x-eco1-self-test: $(ECO1)/files.mk
+	$(ECO1_RESET_X) --self-test --rtl-fault report-stalls --out $(CHECKS)/reset_x_eco1_self_test
+
+# Release 1.2: flat timing of the scan ECO's top with the engine of release 1.0
+ECO2_SIGNOFF_RUN ?= $(BUILD)/signoff/chcomp-eco2
+FLAT_TIMING_ECO2 := python3 scripts/flat_timing.py --timer '$(TIMER) -exit {script}' --expected-warning LPN-0068 \
+  --platform $(KIT_PLATFORM_DIR) --top-run $(ECO2_SIGNOFF_RUN) --engine-run $(ENGINE_SIGNOFF_RUN) \
+  --threads $(FLAT_TIMING_THREADS)
+
+.PHONY: flat-timing-eco2 flat-timing-eco2-self-test
+flat-timing-eco2: flat-timing-eco2-self-test
+	$(FLAT_TIMING_ECO2) --out $(CHECKS)/flat_timing_eco2
+
+flat-timing-eco2-self-test:
+	$(FLAT_TIMING_ECO2) --self-test --out $(CHECKS)/flat_timing_eco2_self_test
+
+# Release 1.2: the scan shift on the scan ECO's routed top, with chain 32
+# as long as the chain map gives and its self-test cut at a register that
+# the ECO put on the chain; the reset X check on those netlists and on
+# release 1.1's RTL, which 1.2 shares.
+ECO2_TOP_DEF := $(ECO2)/layout/final/chcomp.def
+ECO2_CHAIN_LENGTHS := --expect-length 32=4586 --expect-length 33=75
+
+.PHONY: checks-eco2 scan-shift-eco2 scan-shift-eco2-self-test reset-x-netlist-eco2 reset-x-netlist-eco2-self-test
+checks-eco2: scan-shift-eco2 reset-x-netlist-eco2 reset-x-eco1
+
+scan-shift-eco2: scan-shift-eco2-self-test
+	python3 scripts/scan_shift.py --build $(BUILD) --top-def $(ECO2_TOP_DEF) --kit $(KIT)/kit.mk \
+	  $(ECO2_CHAIN_LENGTHS) --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/scan_shift_eco2
+
+scan-shift-eco2-self-test: $(ECO2_TOP_DEF)
+	python3 scripts/scan_shift.py --self-test --cut-flop 'u_report_stalls.*' --build $(BUILD) --top-def $(ECO2_TOP_DEF) \
+	  --kit $(KIT)/kit.mk --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/scan_shift_eco2_self_test
+
+reset-x-netlist-eco2: reset-x-netlist-eco2-self-test
+	python3 scripts/reset_x.py --netlists $(CHECKS)/scan_shift_eco2 --bench-root $(ECO1) \
+	  --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/reset_x_netlist_eco2
+
+reset-x-netlist-eco2-self-test: scan-shift-eco2
+	python3 scripts/reset_x.py --self-test --netlist-fault report-stalls --netlists $(CHECKS)/scan_shift_eco2 \
+	  --bench-root $(ECO1) --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/reset_x_netlist_eco2_self_test

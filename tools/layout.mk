@@ -335,13 +335,66 @@ check-handoff-eco1: views-eco1 check-handoff-self-test
 check-withdrawn-handoff-eco1: views-eco1
 	tclsh scripts/check_withdrawn.tcl $(ECO1_HANDOFF)/chcomp.v $(ECO1_HANDOFF)/chcomp.lef
 
-# the area that the ECO changed, its new cells highlighted, wires hidden
-doc/images/eco1_area.png: $(ECO1_LAYOUT)/final/chcomp.odb $(ECO1_LAYOUT)/change/changes.rpt flow/common/eco_picture.tcl scripts/shrink_png.py
-	mkdir -p $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_PLATFORM_DIR) DEF=$(ECO1_LAYOUT)/final/chcomp.def \
-	  EXTRA_LEF=$(ENGINE_VIEWS)/chcomp_engine.lef CHANGES=$(ECO1_LAYOUT)/change/changes.rpt AREA="100 130 340 240" \
-	  IMAGE_WIDTH=1600 IMAGE=$(BUILD)/pictures/eco1_area.png $(PICTURE) -no_init -exit flow/common/eco_picture.tcl \
-	  > $(BUILD)/pictures/eco1_area.log 2>&1
-	python3 scripts/shrink_png.py $(BUILD)/pictures/eco1_area.png $@ 2
+# release 1.2: scan ECO on the routed top of release 1.1 (flow/chcomp/eco_scan.tcl)
+# The ECO starts from release 1.1's routed database before fill, rebuilds the
+# registers that are not scan flops as scan flops on the clk chain, and then
+# runs the ECO repair stage, fill, GDS and views on the result.
+ECO2_LAYOUT := $(ECO2)/layout
+ECO2_VIEWS := $(ECO2)/views
+ECO2_HANDOFF := $(ECO2)/handoff/chcomp
+ECO2_ENV = PLATFORM_DIR=$(KIT_PLATFORM_DIR) BUILD_DIR=$(ECO2_LAYOUT) LAYOUT_THREADS=$(ROUTE_THREADS) $(TOP_ROUTED_VIEWS)
 
-layout-pictures: doc/images/eco1_area.png
+# $(call eco2_step,STAGE,FROM,INPUTS,ENVIRONMENT,SCRIPT,OUTPUTS)
+define eco2_step
+$(eval $(call content_stamp,$(ECO2_LAYOUT)/$(1)/inputs.sha,$(2) $(3) $(LAYOUT_COMMON) flow/common/corners.tcl flow/chcomp/settings.tcl flow/chcomp/closing_settings.tcl flow/chcomp/open_stage.tcl $(5),$(4) $(LAYOUT_VERSION)))
+
+$(ECO2_LAYOUT)/$(1)/chcomp.odb $(6) &: $(ECO2_LAYOUT)/$(1)/inputs.sha
+	@mkdir -p $(ECO2_LAYOUT)/$(1)
+	cp $(2) $(ECO2_LAYOUT)/$(1)/input.odb
+	$(ECO2_ENV) $(4) $(LAYOUT) -exit $(5) > $(ECO2_LAYOUT)/$(1)/$(1).log 2>&1 \
+	  || { tail -30 $(ECO2_LAYOUT)/$(1)/$(1).log; exit 1; }
+	grep -E '^($(1)|timing|route|antenna|fill):' $(ECO2_LAYOUT)/$(1)/$(1).log
+endef
+
+$(eval $(call eco2_step,start,$(ECO1_LAYOUT)/eco/chcomp.odb,,,flow/chcomp/eco_start.tcl,$(ECO2_LAYOUT)/start/chcomp.v $(ECO2_LAYOUT)/start/chcomp.def))
+$(eval $(call eco2_step,scan,$(ECO2_LAYOUT)/start/chcomp.odb,$(TOP_SDC) $(ROUTED_VIEWS) flow/chcomp/eco_scan_settings.tcl,SDC=$(TOP_SDC),flow/chcomp/eco_scan.tcl,$(ECO2_LAYOUT)/scan/changes.rpt $(ECO2_LAYOUT)/scan/chain.rpt $(ECO2_LAYOUT)/scan/chcomp.v))
+$(eval $(call eco2_step,eco,$(ECO2_LAYOUT)/scan/chcomp.odb,$(TOP_MODE_SDCS) $(ROUTED_VIEWS) flow/common/eco.tcl,$(call ECO_ENV,$(TOP_MODE_SDCS)),flow/chcomp/eco.tcl,$(ECO2_LAYOUT)/eco/changes.rpt))
+$(eval $(call eco2_step,final,$(ECO2_LAYOUT)/eco/chcomp.odb,$(TOP_SDC) $(ROUTED_VIEWS) flow/common/final.tcl,SDC=$(TOP_SDC),flow/chcomp/final.tcl,$(ECO2_LAYOUT)/final/chcomp.def $(ECO2_LAYOUT)/final/chcomp.v))
+
+$(ECO2_LAYOUT)/gds/chcomp.gds: $(ECO2_LAYOUT)/final/chcomp.def $(ENGINE_STAGES)/gds/chcomp_engine.gds flow/common/stream.py
+	$(call top_gds,$<)
+
+$(ECO2_VIEWS)/chcomp.lef: $(ECO2_LAYOUT)/final/chcomp.odb flow/chcomp/views.tcl flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(ECO2_ENV) VIEWS_DIR=$(ECO2_VIEWS) $(LAYOUT) -exit flow/chcomp/views.tcl > $(@D)/views.log 2>&1 \
+	  || { tail -20 $(@D)/views.log; exit 1; }
+	grep -E '^(views|abstract):' $(@D)/views.log
+
+$(ECO2_HANDOFF)/chcomp.%.lib: $(ECO2_LAYOUT)/final/chcomp.odb $(TOP_VIEW_SDC) flow/common/handoff.tcl $(ENGINE_VIEWS)/chcomp_engine_routed.%.lib
+	@mkdir -p $(@D)
+	$(ECO2_ENV) LEVEL=chcomp CORNER=$* HANDOFF_DIR=$(@D) VIEW_SDC=$(TOP_VIEW_SDC) TIMING_MODEL=1 \
+	  BLOCK_LIB=$(ENGINE_VIEWS)/chcomp_engine_routed.$*.lib \
+	  $(LAYOUT) -exit flow/common/handoff.tcl > $(@D)/handoff_$*.log 2>&1 || { tail -20 $(@D)/handoff_$*.log; exit 1; }
+
+$(ECO2_HANDOFF)/chcomp.%.sdc: $(ECO2_LAYOUT)/final/chcomp.odb constraints/chcomp.%.sdc flow/common/handoff.tcl $(HANDOFF_ENGINE_LIB)
+	@mkdir -p $(@D)
+	$(ECO2_ENV) LEVEL=chcomp CORNER=slow MODE=$* MODE_SDC=constraints/chcomp.$*.sdc HANDOFF_DIR=$(@D) BLOCK_LIB=$(HANDOFF_ENGINE_LIB) \
+	  $(LAYOUT) -exit flow/common/handoff.tcl > $(@D)/handoff_$*.log 2>&1 || { tail -20 $(@D)/handoff_$*.log; exit 1; }
+
+.PHONY: eco2 views-eco2
+eco2: $(ECO2_LAYOUT)/gds/chcomp.gds
+views-eco2: eco2 views-eco1 $(ECO2_VIEWS)/chcomp.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO2_HANDOFF)/chcomp.$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(ECO2_HANDOFF)/chcomp.$(mode).sdc)
+	cp $(ECO2_LAYOUT)/gds/chcomp.gds $(ECO2_VIEWS)/chcomp.lef $(ECO2_HANDOFF)/
+	rm -rf $(ECO2)/handoff/chcomp_engine
+	cp -r $(HANDOFF)/chcomp_engine $(ECO2)/handoff/
+	ls -l $(ECO2)/handoff/*
+
+# the checks of release 1.0's views on those of release 1.2
+.PHONY: check-handoff-eco2 check-withdrawn-handoff-eco2
+check-handoff-eco2: views-eco2 check-handoff-self-test
+	$(CHECK_HANDOFF_SDC) --corners "$(HANDOFF_CHECK_CORNERS)" --blocks chcomp_engine --logs $(ECO2)/handoff_check/sdc $(ECO2)/handoff chcomp
+
+check-withdrawn-handoff-eco2: views-eco2
+	tclsh scripts/check_withdrawn.tcl $(ECO2_HANDOFF)/chcomp.v $(ECO2_HANDOFF)/chcomp.lef
+
