@@ -66,7 +66,16 @@ drop run with the SRAMs' power alone 19, and the project's own checks
 26. The same machine ran seeded DRC draws on 5 of its 15 cores all
 along. Every input of the working runs ``engine-full-8`` and
 ``top-full-5`` (42 and 47 files, with their hashes in each report) is
-equal, byte for byte, in this build.
+equal, byte for byte, in this build. Both working runs ended SIGNOFF PASS
+with ``--record``, and their figures stand in ``runs/signoff.csv``. At
+that commit ``signoff/pending`` is empty and there is no ``tb/pending``.
+
+The last open item before the release, the top's DRC rule M4.W.3 on the
+supply via pads over the SRAMs, was fixed at its cause. The engine's power
+grid stage now draws those vias with one row of cuts and a 46 nm pad that
+is legal on its own (DRC at the SRAM edge). The fix cost the top 24.1 ps
+of setup margin against ``top-full-4``, on an input path with hold buffers
+(First whole sign-off of the top), and every slack stays positive.
 
 Verdict lines of the two sign-off runs, which apply the release bars (an
 open item fails; the extra bench with the clock-gate checkers does not
@@ -102,9 +111,26 @@ control survivors are then three: the ``buffer_shift`` write bit and
 ``magnitude_busy`` as before, and the transform's clock-gate enable stuck
 at 1, which only the extra bench catches; the top's are ``loop_max[6]``
 and the same clock-gate enable in one engine. Both stay above the bars
-(85% and 70%). Every other figure that the README gives from
-``engine-full-8`` and ``top-full-5`` is the release run's own, equal to the
-last digit; none moved.
+(85% and 70%). Every other figure that the README of that commit gave
+from ``engine-full-8`` and ``top-full-5`` is the release run's own, equal
+to the last digit. None moved.
+
+The README now gives the figures of release 1.1 (Targets and results).
+The figures of release 1.0 that release 1.1 changed are these, and the
+top's release run passed 30 checks where release 1.1's passed 31. Every
+other figure of that table is the same in release 1.0.
+
+==================================  ===================================  ==============================
+figure                              release 1.0                          run
+==================================  ===================================  ==============================
+top setup and hold slack, routed    +30.6 ps, +13.7 ps                   ``top-full-5``
+cells of the top, synthesis         22,264 (381,144 in the block, 1.57   ``top-full-5``
+                                    x the first estimate)
+cells of the top, final netlist     43,122 (470,834 in the block, 1.95   ``make cells-by-unit`` on
+(fill left out)                     x the first estimate)                ``top-full-5``
+static drop of the top              0.79% VDD, 1.01% VSS                 ``top-full-5``
+power in the workload, block        313.52 mW                            ``top-full-5``
+==================================  ===================================  ==============================
 
 The project's own checks in the same target
 -------------------------------------------
@@ -141,12 +167,15 @@ cell share                      SLVT 12.2% of the engine's final netlist,
                                 4.2% of the top's (limit 35%)
 ==============================  ==============================================
 
-The figures in ``README.rst``, ``doc/integration.rst``, ``doc/rebank.rst``
-and ``doc/specification.rst`` were compared with this run's output and
-with ``engine-full-8`` and ``top-full-5``; none differs.
+The figures in the README, the integration notes, the rebanking record and
+the specification of that commit were compared with this run's output and
+with ``engine-full-8`` and ``top-full-5``, and none differs.
 
 CI after the release
 --------------------
+
+Beside the release run, on a loaded machine, ``.ci/run`` passed from a
+clean clone of ``7a3c713`` in 49 minutes.
 
 The first CI run on the landed release stopped after 2 seconds, in the
 kit copy (``scripts/trim_kit.tcl``): ``no space left on device``. The
@@ -164,12 +193,13 @@ with an empty ``HOME`` gave exit 0 in 14 minutes 45 seconds.
 Release 1.1
 -----------
 
-Release 1.1 is commit ``b83c416``, the commit of the working run
-``eco1-record`` (SIGNOFF PASS, ``--record``, ``runs/eco_stall_counters.rst``).
-Its build tree was made by ``make synth views`` and then ``make
-views-eco1``, and at that commit the release 1.0 files that sign-off reads
-are equal, byte for byte, to those of the table above (by the first 16
-digits of their SHA-256):
+Release 1.1 was first declared as commit ``b83c416``, the commit of the
+working run ``eco1-record`` (SIGNOFF PASS, ``--record``, 30 checks, ECO of
+release 1.1), before the run from a clean checkout below. It is now
+``df16f24``, the commit of that run. The build tree of ``b83c416`` was
+made by ``make synth views`` and then ``make views-eco1``, and at that
+commit the release 1.0 files that sign-off reads are equal, byte for byte,
+to those of the table above (by the first 16 digits of their SHA-256):
 
 ==========================================  ====================
 file                                        SHA-256
@@ -240,8 +270,10 @@ engine's 95 figures equal those of its working run but for the simulation
 time and the mutant scores of the bench alone (all 96.7%, control 85.0%),
 as in release 1.0's release run.
 
-The build of the clean checkout gave these files, by the first 16 digits of
-their SHA-256, equal to the working tree's build of ``b83c416``:
+The build of the clean checkout rebuilt every database of release 1.0
+byte for byte, and those of release 1.1 equal those of ``eco1-record``.
+These files, by the first 16 digits of their SHA-256, equal the working
+tree's build of ``b83c416``:
 
 ==================================================  ====================
 file                                                SHA-256
