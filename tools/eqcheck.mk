@@ -41,6 +41,12 @@ $(eval $(call equivalence_level,chcomp_engine,$(BUILD)/chcomp_engine/synth,$(BUI
 # The top has two clocks, so the pulse and crossing rule is off there, and crossings are left to sign-off.
 $(eval $(call equivalence_level,chcomp,$(BUILD)/chcomp/synth,$(BUILD)/chcomp/equivalence,$(TOP_FILES),clk pclk,free,control_rule: off,--blackbox chcomp_engine))
 
+# release 1.1: the top from the patched copy (Makefile, ECO1)
+$(eval $(call equivalence_level,chcomp,$(ECO1)/synth,$(ECO1)/equivalence,$(ECO1_FILES),clk pclk,free,control_rule: off,--blackbox chcomp_engine))
+
+.PHONY: equivalence-eco1
+equivalence-eco1: $(ECO1)/equivalence/passed
+
 # placed netlists against the synthesized ones
 # $(call equivalence_placed,TOP,OUT,CLOCKS,EXTRA_JOB_LINE,BOXES)
 # The scan outputs come off both copies and scan_en is held at 0, so the functional logic is
