@@ -147,7 +147,7 @@ signoff-1.1:
 # with the same bars, and the project's own checks on it. The scan check
 # runs on release 1.0's levels, fails on release 1.1's top as its self-test,
 # and runs on release 1.2's top.
-ECO2_SCRIPTS ?= check-eco2-frozen check-scan check-scan-eco2 flat-timing-eco2 check-handoff-eco2 check-withdrawn-handoff-eco2 checks-eco2
+ECO2_SCRIPTS ?= equivalence-eco1 check-eco2-frozen check-scan check-scan-eco2 flat-timing-eco2 check-handoff-eco2 check-withdrawn-handoff-eco2 checks-eco2
 .PHONY: signoff-eco2
 signoff-eco2:
 	$(MAKE) views-eco2

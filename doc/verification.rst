@@ -849,3 +849,17 @@ Weaknesses of the 1.1 bench, not mended:
   netlist.
 - The clearing of the ingest stages by a core reset is shown only in
   ``revision``, with ``CTRL.enable`` at 0.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no RTL and no bench: it puts the 67 registers of
+release 1.1 on scan chain 32 by a scan ECO on the layout. Its sign-off
+(``chcomp-eco2``) runs the 1.1 bench, coverage and mutants on the patched
+copy of release 1.1, the same gate-level runs on the new netlist, and the
+equivalence of the layout with release 1.1's synthesis, where the scan
+insertion is an ``[[inserted]]`` change held off by ``scan_en`` at 0. The
+new links themselves are shifted by the scan shift check (``make
+checks-eco2``), whose self-test cuts chain 32 at a register that the ECO
+added, and ``make check-scan`` shows that no register of the top is off a
+chain. The weaknesses of the 1.1 bench above stand as they are.

@@ -16,12 +16,12 @@ import klayout.lay as lay
 
 from drc_windows import change_items
 
-# layer: (fill, frame) colours
+# layer: (fill, frame) colours, drawn in this order
 STYLES = {
     "block": (0xD8EEF0, 0x202020),
     "old": (0xC0C0CC, 0x8A8A9A),
-    "added": (0x1060FF, 0x0030A0),
     "rebuilt": (0xFF2020, 0xA00000),
+    "added": (0x1060FF, 0x0030A0),
 }
 
 # New cells are drawn this much larger on every side, so that a single

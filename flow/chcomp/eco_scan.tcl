@@ -187,6 +187,51 @@ foreach name [lsort [dict keys $places]] {
 }
 check_stitched $block
 
+# clock leaves
+# Release 1.1 put 40 of its registers on one clock leaf of 32 flops and 19
+# on another of 33. The first leaf's slew at TT stood at 58.6 ps against the
+# limit of 60 ps, and the twins' clock pins with the leaf's new route took
+# it to 68 ps. So a leaf on which the twins are a large share of the sinks
+# gets a clone of its buffer, of the same master and on the same parent
+# net, that drives the twins alone.
+set leaves {}
+dict for {name place} $places {
+  set clock [[[$block findInst $name] findITerm CLK] getNet]
+  dict lappend leaves [$clock getName] $name
+}
+dict for {clock twins} $leaves {
+  set net [$block findNet $clock]
+  set sinks [llength [lsearch -all -not -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+  if {[llength $twins] < $scan_eco_clone_share * $sinks} {
+    continue
+  }
+  set driver [lsearch -inline -all -not -exact [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""]
+  if {[llength $driver] != 1} {
+    error "scan: clock net $clock has [llength $driver] drivers"
+  }
+  set buffer [$driver getInst]
+  set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_twins]
+  set twin_net [odb::dbNet_create $block ${clock}_twins]
+  $twin_net setSigType CLOCK
+  [$clone findITerm A] connect [[$buffer findITerm A] getNet]
+  [$clone findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach name $twins {
+    set pin [[$block findInst $name] findITerm CLK]
+    $pin disconnect
+    $pin connect $twin_net
+    lassign [inst_center [$block findInst $name]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $clone setLocation [expr {$sum_x / [llength $twins]}] [expr {$sum_y / [llength $twins]}]
+  $clone setPlacementStatus PLACED
+  puts "scan: clock leaf $clock, [llength $twins] twins moved to a clone of [$buffer getName] ([[$buffer getMaster] getName])"
+}
+global_connect
+legalise_twins
+
 # The chain read back from its input port, through the buffers of its links.
 proc chain_after {net} {
   set queue [list $net]

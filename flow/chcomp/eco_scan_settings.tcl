@@ -11,3 +11,7 @@ set scan_eco_chain 32
 # took 406 buffers on the new links against 55.
 set scan_eco_setup_margin 13
 set scan_eco_hold_margin 5
+
+# A clock leaf whose sinks are at least this share twins is split, so that
+# its slew stays within the limit.
+set scan_eco_clone_share 0.25
