@@ -470,3 +470,30 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 206,419
+   * - eco2-first, ``eco_scan_chains.rst``
+     - chcomp (1.2)
+     - scan ECO layout with repair left to the ECO stage: the twins' carry paths at -15.6 ps in the stage's timing, and the ECO stage resized 6 cells of 1.1 and moved one; dropped
+     - -0.0156 (stage)
+     - -0.044 (stage)
+     - +0.0137 (stage, after the ECO stage)
+     - none
+     - n/a
+     - 206,419
+   * - eco2-record-1, ``eco_scan_chains.rst``
+     - chcomp (1.2)
+     - whole sign-off, ``--record``, stopped after its clocks check failed: slew at TT 68.0 ps on the 72 sinks of ``clknet_leaf_35_clk``
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - 206,419
+   * - eco2-record, ``eco_scan_chains.rst``
+     - chcomp (1.2)
+     - whole sign-off, ``--record``, at ``294ab0f``: SIGNOFF PASS, 30 checks; frozen 44 added, 0 removed, 67 resized, 56 moved
+     - 0 (+0.0296)
+     - 0
+     - +0.0094
+     - none
+     - 0
+     - 206,419

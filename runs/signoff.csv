@@ -35,6 +35,24 @@ chcomp-eco1,setup_slack_ns,0.029622
 chcomp-eco1,synth_cells,23180
 chcomp-eco1,timed_endpoints,20994
 chcomp-eco1,wire_length_um,331707
+chcomp-eco2,bench_latency_cycles,7540.5
+chcomp-eco2,bench_latency_max_cycles,8099
+chcomp-eco2,bench_layer_cycles,4181
+chcomp-eco2,bench_loop_cycles,8
+chcomp-eco2,bench_report_interval_cycles,522.62
+chcomp-eco2,cell_area_um2,4110.1
+chcomp-eco2,core_area_um2,206419
+chcomp-eco2,die_area_um2,206419
+chcomp-eco2,excepted_endpoints,336
+chcomp-eco2,exceptions,16
+chcomp-eco2,hold_slack_ns,0.009366
+chcomp-eco2,max_delays_ns,0.9042
+chcomp-eco2,period_ns,0.9042
+chcomp-eco2,power_mw,313.686
+chcomp-eco2,setup_slack_ns,0.029589
+chcomp-eco2,synth_cells,23180
+chcomp-eco2,timed_endpoints,21128
+chcomp-eco2,wire_length_um,332380
 chcomp_engine,bench_latency_cycles,7540.5
 chcomp_engine,bench_latency_max_cycles,8099
 chcomp_engine,bench_layer_cycles,4181
