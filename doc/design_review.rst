@@ -508,3 +508,13 @@ the same way, and release 1.2 takes up what it found.
        added and rebuilt cells in colours of their own, for both ECOs.
      - ``doc/images/eco1_area.png`` and ``eco2_area.png``
        (``make layout-pictures``).
+   * - S6
+     - The windows that an ECO touched were counted from its change
+       reports, which list the nets whose pins changed but not the wires
+       of neighbouring nets that the router redrew, so a changed wire
+       could lie in a window that no draw covered.
+     - minor
+     - ``scripts/drc_windows.py --start`` also counts every net whose
+       route differs from the start DEF: 179 windows for release 1.1
+       (all covered by its five draws) and 70 for release 1.2.
+     - Runs record, DRC windows (release 1.1 and the scan ECO).

@@ -170,6 +170,31 @@ rules that stock blocks break too. The five draws together cover 1,247 of
 the top's 2,128 windows; the other 881, which the ECO did not touch, stay
 a sample, as for release 1.0.
 
+The change reports list the nets whose pins changed, but the router also
+rips up and redraws wires of neighbouring nets, and those were not counted.
+``scripts/drc_windows.py --start`` now also counts every net whose route in
+the final DEF differs from the start DEF. On release 1.1 that makes 1,182
+nets and 179 touched windows, and the five draws above cover all 179::
+
+    drc-windows: the ECO touched 179 windows (673 cells, the wires of 1182 nets, 0 rerouted nets gone); 179 covered, 0 not
+
+The windows of the scan ECO (release 1.2)
+-----------------------------------------
+
+The scan ECO (``runs/eco_scan_chains.rst``) changed 111 cells (44 added, 67
+rebuilt, 56 of them moved) and the routes of 471 nets against its start
+DEF, 225 of them by its change report. Counted with ``--start``, it touched
+70 windows, and the default draw of ``eco2-record`` covers 48 of them.
+Seeds were planned as for release 1.1, from the sign-off command's own
+ranking on this layout, over seeds 1 to 3,999: seeds 946 and 2010 together
+cover the other 22, and no single seed does. (A first plan made from the
+change reports alone, 46 windows, gave seeds 704 and 24; both were started
+and stopped unfinished when the nets of the router's repairs were found,
+with no verdict, and their folders deleted.) Each ran on the release
+layout of 1.2 as::
+
+    signoff run signoff/chcomp_eco2.toml --only drc --seed N -j 3 --out build/signoff/eco2-drc-sN
+
 Every window of the engine
 --------------------------
 

@@ -162,3 +162,81 @@ most 150 (44), removed 0 (0), resized at most 67 (67), moved at most 67
 10 ps under release 1.1, the margin that 1.1 kept against 1.0: setup at
 least +19.6 ps (+29.6), hold at least +3.7 ps (+9.4), shift setup at SS at
 least +192.8 ps (+200.7) and shift hold at FF at least +3.7 ps (+9.4).
+
+Before and after
+----------------
+
+Release 1.1 figures are those of ``eco1-record`` and of ``make
+flat-timing-eco1`` on it; release 1.2 figures are those of ``eco2-record``
+and of ``make flat-timing-eco2`` on it (2026-12-23, 5.8 minutes), both with
+the engine's sign-off run of release 1.0.
+
+=========================================  ================  ================
+figure                                     1.1               1.2
+=========================================  ================  ================
+setup slack, func, SS / FF (ps)            +29.6 / +248.5    +29.6 / +248.5
+hold slack, func, SS / FF (ps)             +37.9 / +13.7     +29.7 / +9.4
+setup slack, shift, SS / FF (ps)           +202.8 / +554.9   +200.7 / +553.7
+hold slack, shift, SS / FF (ps)            +37.9 / +13.7     +29.7 / +9.4
+flat timing, setup func SS / hold FF (ps)  +15.71 / +10.82   +15.71 / +9.36
+clock slew at TT, worst sink               58.6 ps           44.2 ps
+power in the workload                      313.66 mW         313.69 mW
+static drop, worst rail                    1.019%            1.019%
+placed cells (sign-off count)              29,118            29,162
+cell area                                  4,101.1 um2       4,110.1 um2
+wire length                                331,707 um        332,380 um
+registers on no chain (top)                67                0
+chain 32, the longest                      4,519 flops       4,586 flops
+shift time a load at 100 MHz               45.19 us          45.86 us
+=========================================  ================  ================
+
+The worst hold of release 1.2, at FF in both modes, is a new link: from
+``u_report_stalls.count[2]`` to the scan input of
+``u_status_bridge.saturated_count[11]``, +9.4 ps in sign-off and +9.36 ps
+in flat timing, against the 5 ps margin of the repair. The flat setup
+stays inside the engines (+15.71 ps) and the top's own paths are at
++24.97 ps as in release 1.1.
+
+What went unchecked
+-------------------
+
+- The positions of the new bits in chain 32 come from the stage's
+  read-back of the database and agree with the chain that the scan shift
+  check traces, but no tester pattern set was generated for the new chain.
+- The scan shift check shifts a pattern through chain 32 and compares 257
+  bits at its output. It shows that the links shift, not that each new
+  register captures its functional value in a capture cycle.
+- Our TT timing of the clock leaves is a probe outside the repository; the
+  sign-off run's clocks check is the record (44.2 ps at worst).
+
+Project checks
+--------------
+
+``make check-scan`` lists every register of a level's final netlist that
+no chain reaches. In the working tree on 2026-12-23:
+
+================================================  =========  =========  ======
+netlist                                           registers  off chain  result
+================================================  =========  =========  ======
+release 1.0 engine (``engine-full-8``)            8,073      0          pass
+release 1.0 top (``top-full-5``)                  4,594      0          pass
+release 1.1 top (``eco1-record``), the bad input  4,661      67         fail
+release 1.2 top (``eco2-record``)                 4,661      0          pass
+================================================  =========  =========  ======
+
+The 67 of release 1.1 are the 32 count bits and 2 stages of
+``u_ingest_stalls`` and the 32 count bits and the stage of
+``u_report_stalls``. No register is left off a chain by design in either
+release, so the check's list of such registers is empty.
+
+``make checks-eco2`` on the final layout of ``eco2-record``: the scan
+shift's self-test cut chain 32 at ``u_report_stalls.count[20]`` (position
+1,628) and that chain failed with every compared bit unknown, and then all
+34 chains shifted, chain 32 with 4,586 flops, not inverted, 257 bits
+compared, 0 wrong. The reset X check passed on the netlists after its
+self-test (REPORT_STALLS bit 0 opened and caught at 0x030), and on release
+1.1's RTL (``make reset-x-eco1``). ``make equivalence-eco1`` proved release
+1.1's synthesis, which the sign-off equivalence compares the layout with,
+equal to its RTL. The hand-off views of release 1.2 were read back by
+``make check-handoff-eco2`` and searched by ``make
+check-withdrawn-handoff-eco2`` (results below).

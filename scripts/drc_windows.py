@@ -8,9 +8,10 @@ square on the 10 um grid of the die follows from its center.
 
 With --touched, the windows that hold a cell that an ECO added, resized or
 moved, or a wire of a net that it rerouted (from its change reports and the
-DEF after it), are listed, and the runs must cover every one of them.
+DEF after it), are listed, and the runs must cover every one of them. With
+--start, the wires of every net whose route differs from that DEF count too.
 
-    $PYTHON_EXE scripts/drc_windows.py --def DEF --lef LEF... --touched CHANGES.rpt... [RUN_FOLDER...]
+    $PYTHON_EXE scripts/drc_windows.py --def DEF --lef LEF... --touched CHANGES.rpt... [--start DEF] -- [RUN_FOLDER...]
 """
 
 import argparse
@@ -87,8 +88,16 @@ def change_items(path, title):
     return items
 
 
-def touched_squares(def_path, lefs, reports, die):
-    """Squares holding the cells that the reports name and the wires of their rerouted nets."""
+def net_entries(def_path):
+    text = Path(def_path).read_text(errors="replace")
+    entries = text[text.index("\nNETS"):text.index("END NETS")].split("\n    - ")[1:]
+    return {entry.split(None, 1)[0].replace("\\", ""): entry for entry in entries}
+
+
+def touched_squares(def_path, lefs, reports, die, start=None):
+    """Squares holding the cells that the reports name and the wires of their
+    rerouted nets, and with a start DEF the wires of every net whose route
+    differs from it."""
     sizes = {}
     for lef in lefs:
         for macro, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", Path(lef).read_text(), re.S):
@@ -98,6 +107,11 @@ def touched_squares(def_path, lefs, reports, die):
         for title in ("cells added", "cells resized", "cells moved"):
             cells.update(change_items(report, title))
         nets.update(change_items(report, "nets rerouted"))
+    if start:
+        # The router also rips up and redraws wires of nets next to the
+        # changed ones, which no change report lists.
+        before, after = net_entries(start), net_entries(def_path)
+        nets.update(name for name, entry in after.items() if before.get(name) != entry)
     text = Path(def_path).read_text(errors="replace")
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     squares, found = set(), set()
@@ -138,6 +152,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--touched", nargs="*", default=[], help="change reports of an ECO")
+    parser.add_argument("--start", help="DEF that the ECO started from: nets routed otherwise count as touched")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
     die = die_area(args.def_path)
@@ -159,7 +174,7 @@ def main():
         print(f"drc-windows: {Path(run).name}: {len(files)} windows, {fresh} new, {len(covered)} of {total} so far")
     print(f"drc-windows: {len(covered)} of {total} windows covered by {len(args.runs)} runs, {total - len(covered)} by none")
     if args.touched:
-        touched, cells, nets, gone = touched_squares(args.def_path, args.lef, args.touched, die)
+        touched, cells, nets, gone = touched_squares(args.def_path, args.lef, args.touched, die, args.start)
         left = sorted(touched - covered)
         print(f"drc-windows: the ECO touched {len(touched)} windows ({cells} cells, the wires of {nets} nets, "
               f"{gone} rerouted nets gone); {len(touched) - len(left)} covered, {len(left)} not")
