@@ -488,8 +488,11 @@ chains 0 to 31, 33     unchanged: 2,018 or 2,019 flops through each engine,
 shift time per load    45.86 us at 100 MHz (45.19 us in 1.0 and 1.1)
 registers, pins,       none: the same register map, ID 0x43430101, the same
 outline                pins in the same places, the same die and budgets
-top views              new, in ``build/eco/scan_chains/handoff/chcomp``
-                       (``make views-eco2``); the engine's are release 1.0's
+top views              new GDS, Liberty at each corner, netlist, SPEF and
+                       both SDCs, in ``build/eco/scan_chains/handoff/chcomp``
+                       (``make views-eco2``); the LEF is that of release
+                       1.0 byte for byte, and the engine's files are
+                       release 1.0's
 =====================  =======================================================
 
 Each new register stands in chain 32 next to the old flops that it lies
