@@ -497,3 +497,12 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 206,419
+   * - release-1.2, ``release.rst``
+     - both (1.2)
+     - ``make signoff-1.2`` from a clean checkout at ``de0b7b9``, release bars: SIGNOFF PASS for chcomp_engine (29 checks) and chcomp-eco2 (31 checks, record 20 of 20), exit 0 in 134 minutes; every 1.0, 1.1 and 1.2 database equal to the working build
+     - 0 (+0.0296)
+     - 0
+     - +0.0094
+     - none
+     - 0
+     - 206,419

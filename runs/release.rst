@@ -313,3 +313,62 @@ empty HOME in 35 minutes, beside the release run on a loaded machine.
 CI with the formal check of the stall counters (``make formal-stall-wrap``
 inside ``make ci``) passed from a clean clone of ``712fabd`` with an empty
 HOME in 28 minutes (exit 0), beside two seeded DRC draws on 8 cores.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``de0b7b9``, the commit of the run below. In a fresh
+clone of it, with ``build/`` linked to an empty folder, ``make signoff-1.2
+SIGNOFF_JOBS=9`` started at 08:28 UTC on 2026-12-23 and ended at 10:43 UTC,
+8,070 seconds (134 minutes), exit status 0, with 15.9 GB
+in its largest process. It built both levels of release 1.0 to their
+hand-off views, ran the engine's sign-off, built release 1.1's ECO and then
+release 1.2's scan ECO to GDS and views, and ran the sign-off of release
+1.2 with the release bars and the project's checks of ``signoff-eco2``.
+The same machine ran two seeded DRC draws of release 1.2 on 6 of its 15
+cores meanwhile. The verdict lines::
+
+    SIGNOFF PASS chcomp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chcomp-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The build rebuilt every database of release 1.0 and 1.1 byte for byte, and
+those of release 1.2 equal the working build of ``eco2-record`` (by the
+first 16 digits of their SHA-256):
+
+==================================================  ====================
+file                                                SHA-256
+==================================================  ====================
+``chcomp_engine/synth/chcomp_engine.v``             ``02754eea96c5cb66``
+``chcomp/synth/chcomp.v``                           ``ad6142b271f60455``
+``chcomp_engine/final/chcomp_engine.def``           ``6f698cfecf17bba7``
+``chcomp/final/chcomp.def``                         ``91a7453eb78b13ee``
+``chcomp_engine/gds/chcomp_engine.gds``             ``21b20026b462f109``
+``chcomp/gds/chcomp.gds``                           ``197a30370b1411df``
+``chcomp_engine/views/...routed.slow.lib``          ``d665c263f78ebb18``
+``eco/stall_counters/synth/chcomp.v``               ``acea435b4025ad44``
+``eco/stall_counters/layout/final/chcomp.def``      ``6b95e4139d11dafc``
+``eco/stall_counters/layout/gds/chcomp.gds``        ``5f0d177261ff9021``
+``eco/scan_chains/layout/final/chcomp.def``         ``9bfb844028111419``
+``eco/scan_chains/layout/gds/chcomp.gds``           ``1e0714e1254d2231``
+``eco/scan_chains/handoff/chcomp/chcomp.v``         ``5b9b6330cfcac342``
+``eco/scan_chains/handoff/chcomp/chcomp.lef``       ``ec6d22b93efd7c17``
+==================================================  ====================
+
+The top's LEF of release 1.2 is that of releases 1.0 and 1.1, byte for
+byte, because the ECO changed no pin and the outline.
+
+The run's record check compared its 20 figures with the rows
+``chcomp-eco2`` of ``runs/signoff.csv`` (written by ``eco2-record``) and
+passed. The project's checks of ``signoff-eco2`` in the same run, from its
+log: ``equivalence-eco1`` (EQUIVALENT, exit 0), ``check-eco2-frozen`` (56
+moved registers listed, equal to the committed table), ``check-scan``
+(self-test: release 1.1's top fails with 67 registers off chain; release
+1.0's engine and top pass with 0 of 8,073 and 0 of 4,594), ``check-scan-eco2``
+(0 of 4,661 off chain, longest chain 4,586), ``flat-timing-eco2`` (func SS
+setup +15.71 ps, func FF hold +9.36 ps, shift SS setup +200.30 ps, shift FF
+hold +9.36 ps), ``check-handoff-eco2`` (0 of 6 read-backs failed),
+``check-withdrawn-handoff-eco2`` (2 files clean), ``checks-eco2`` (scan
+shift of all 34 chains and reset X on the netlists and on release 1.1's
+RTL, each after its self-test) and the cell share of the final netlist
+(SLVT 4.2%, limit 35%).
+
