@@ -372,3 +372,8 @@ shift of all 34 chains and reset X on the netlists and on release 1.1's
 RTL, each after its self-test) and the cell share of the final netlist
 (SLVT 4.2%, limit 35%).
 
+
+CI (``.ci/run``) passed from a clean clone of ``188ab8c``, with ``build/``
+linked to an empty folder and an empty HOME, in 24 minutes (1,441 s, exit
+0), beside two seeded DRC draws of release 1.2 on 6 cores and the last
+checks of the release run.
