@@ -506,3 +506,12 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 206,419
+   * - eco2-drc-s946, -s2010, ``drc_windows.rst``
+     - chcomp (1.2)
+     - drc of the scan ECO's layout on planned seeds 946 and 2010: each clean; with the default draw all 70 windows that the ECO touched, counted with ``--start`` (917 of 2,128 in all); a first plan (seeds 704, 24) stopped unfinished, folders deleted
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 206,419

@@ -195,6 +195,26 @@ layout of 1.2 as::
 
     signoff run signoff/chcomp_eco2.toml --only drc --seed N -j 3 --out build/signoff/eco2-drc-sN
 
+Both passed (``PASS  drc  3 of 3 items passed``), in 138 and 143 minutes
+beside the release run, and ``scripts/drc_windows.py`` over the three
+folders gives::
+
+    drc-windows: 917 of 2128 windows covered by 3 runs, 1211 by none
+    drc-windows: the ECO touched 70 windows (111 cells, the wires of 471 nets, 0 rerouted nets gone); 70 covered, 0 not
+
+=====================  ======  ==========  ==========  ==================
+run                    seed    touched     violations  stock markers
+=====================  ======  ==========  ==========  ==================
+``eco2-record``        none    48          0           386,587
+``eco2-drc-s946``      946     22, with    0           384,600
+``eco2-drc-s2010``     2010    s946        0           395,843
+=====================  ======  ==========  ==========  ==================
+
+So the deck has run over every one of the 70 windows that the scan ECO
+touched, on the layout of release 1.2, and none has a marker outside the
+rules that stock blocks break too. The other windows of the top stay a
+sample.
+
 Every window of the engine
 --------------------------
 

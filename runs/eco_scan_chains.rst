@@ -240,3 +240,11 @@ self-test (REPORT_STALLS bit 0 opened and caught at 0x030), and on release
 equal to its RTL. The hand-off views of release 1.2 were read back by
 ``make check-handoff-eco2`` and searched by ``make
 check-withdrawn-handoff-eco2`` (results below).
+
+DRC of the touched windows
+--------------------------
+
+Counted with ``scripts/drc_windows.py --start``, the ECO touched 70 of the
+top's 10 um windows. The default draw of ``eco2-record`` and seeds 946 and
+2010 (``eco2-drc-s946``, ``eco2-drc-s2010``), all clean, cover all 70
+(runs record, DRC windows, The windows of the scan ECO).
