@@ -67,6 +67,22 @@ include $(ECO1)/files.mk
 # 1.1's patched copy.
 ECO2 := $(BUILD)/eco/scan_chains
 
+# release 1.3: the status word held through a core reset, as an ECO on the
+# routed top of release 1.2. Its patches in eco/status_hold apply after
+# those of release 1.1, to a copy of its own.
+ECO3 := $(BUILD)/eco/status_hold
+ECO3_PATCHES := eco/status_hold/rtl.patch
+$(eval $(call content_stamp,$(ECO3)/inputs.sha,$(ECO1_PATCHES) $(ECO3_PATCHES) $(ECO1_SOURCES),))
+
+$(ECO3)/files.mk: $(ECO3)/inputs.sha
+	rm -rf $(ECO3)/rtl $(ECO3)/tb $(ECO3)/design.json
+	cp -r rtl tb design.json $(ECO3)/
+	for patch in $(ECO1_PATCHES) $(ECO3_PATCHES); do patch -p1 -s -d $(ECO3) < $$patch || exit 1; done
+	sed -i -e 's|"rtl/|"$(ECO3)/rtl/|' -e 's|"tb/|"$(ECO3)/tb/|' $(ECO3)/design.json
+	echo 'ECO3_FILES := $$(call design_files,$(ECO3)/design.json)' > $@
+
+include $(ECO3)/files.mk
+
 # results of each stage, made by the rules in tools/
 SYNTH_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 LANES_NETLISTS := $(foreach lanes,1 2,$(BUILD)/chcomp_engine/synth_lanes$(lanes)/chcomp_engine.v)
@@ -117,6 +133,7 @@ signoff:
 	for level in $(LEVELS); do tclsh scripts/cell_share.tcl $(BUILD)/signoff/$$level/layout/final.v || status=1; done; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-eco2 || status=1; \
+	$(MAKE) signoff-eco3 || status=1; \
 	exit $$status
 
 # release 1.1: the ECO on the routed top, its sign-off with the same bars,
@@ -176,6 +193,38 @@ check-eco2-frozen: $(ECO2)/layout/scan/changes.rpt $(ECO2)/layout/eco/changes.rp
 	  --target check-eco2-frozen --reason "$(ECO2_FROZEN_REASON)" --out $(ECO2)/layout/chcomp_eco2.frozen.toml
 	diff -u signoff/chcomp_eco2.frozen.toml $(ECO2)/layout/chcomp_eco2.frozen.toml
 
+# release 1.3: the ECO on the routed top of release 1.2, its sign-off with
+# the same bars, and the project's own checks on it
+ECO3_SCRIPTS ?= equivalence-eco3 check-eco3 check-eco3-frozen check-scan-eco3 flat-timing-eco3 check-handoff-eco3 check-withdrawn-handoff-eco3 checks-eco3
+.PHONY: signoff-eco3
+signoff-eco3:
+	$(MAKE) views-eco3
+	status=0; \
+	signoff run signoff/chcomp_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(ECO3_SCRIPTS) || status=1; \
+	tclsh scripts/cell_share.tcl $(BUILD)/signoff/chcomp-eco3/layout/final.v || status=1; \
+	exit $$status
+
+# release 1.3 alone from a clean checkout: both levels and the ECOs of
+# releases 1.1 and 1.2 built to views, the engine's sign-off of release 1.0,
+# then signoff-eco3
+.PHONY: signoff-1.3
+signoff-1.3:
+	$(MAKE) synth views
+	status=0; \
+	signoff run signoff/chcomp_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-eco3 || status=1; \
+	exit $$status
+
+# The committed [frozen] table of the status ECO lists the cells that it removed.
+ECO3_FROZEN_REASON := the ECO removes the old logic of the changed registers' inputs, which no longer drives anything
+
+.PHONY: check-eco3-frozen
+check-eco3-frozen: $(ECO3)/layout/change/changes.rpt $(ECO3)/layout/eco/changes.rpt
+	python3 signoff/eco_frozen.py --start $(ECO3)/layout/start/chcomp.def --report $^ \
+	  --target check-eco3-frozen --reason "$(ECO3_FROZEN_REASON)" --out $(ECO3)/layout/chcomp_eco3.frozen.toml
+	diff -u signoff/chcomp_eco3.frozen.toml $(ECO3)/layout/chcomp_eco3.frozen.toml
+
 # first top drop run, with the SRAMs' estimated power alone in each engine
 signoff-sram-drop:
 	signoff run signoff/chcomp_sram_drop.toml -j $(SIGNOFF_JOBS) --only power,ir --out $(BUILD)/signoff/chcomp-sram-drop
@@ -226,6 +275,12 @@ check-scan: check-scan-self-test
 check-scan-eco2: check-scan-self-test $(ECO2)/layout/final/chcomp.v
 	$(CHECK_SCAN) --level top --netlist $(ECO2)/layout/final/chcomp.v --engine-netlist $(CHECK_SCAN_ENGINE) \
 	  | tee $(CHECK_SCAN_OUT)/top_eco2.log
+
+# release 1.3's top
+.PHONY: check-scan-eco3
+check-scan-eco3: check-scan-self-test $(ECO3)/layout/final/chcomp.v
+	$(CHECK_SCAN) --level top --netlist $(ECO3)/layout/final/chcomp.v --engine-netlist $(CHECK_SCAN_ENGINE) \
+	  | tee $(CHECK_SCAN_OUT)/top_eco3.log
 
 check-scan-self-test:
 	@mkdir -p $(CHECK_SCAN_OUT)
