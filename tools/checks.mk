@@ -154,3 +154,50 @@ reset-x-netlist-eco2: reset-x-netlist-eco2-self-test
 reset-x-netlist-eco2-self-test: scan-shift-eco2
 	python3 scripts/reset_x.py --self-test --netlist-fault report-stalls --netlists $(CHECKS)/scan_shift_eco2 \
 	  --bench-root $(ECO1) --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/reset_x_netlist_eco2_self_test
+
+# Release 1.3: flat timing of the status ECO's top with the engine of release 1.0
+ECO3_SIGNOFF_RUN ?= $(BUILD)/signoff/chcomp-eco3
+FLAT_TIMING_ECO3 := python3 scripts/flat_timing.py --timer '$(TIMER) -exit {script}' --expected-warning LPN-0068 \
+  --platform $(KIT_PLATFORM_DIR) --top-run $(ECO3_SIGNOFF_RUN) --engine-run $(ENGINE_SIGNOFF_RUN) \
+  --threads $(FLAT_TIMING_THREADS)
+
+.PHONY: flat-timing-eco3 flat-timing-eco3-self-test
+flat-timing-eco3: flat-timing-eco3-self-test
+	$(FLAT_TIMING_ECO3) --out $(CHECKS)/flat_timing_eco3
+
+flat-timing-eco3-self-test:
+	$(FLAT_TIMING_ECO3) --self-test --out $(CHECKS)/flat_timing_eco3_self_test
+
+# Release 1.3: the scan shift on the status ECO's routed top, whose chains
+# are those of release 1.2, with the self-test cut at a register whose input
+# logic the ECO replaced; the reset X check on those netlists and on the
+# patched copy's RTL.
+ECO3_TOP_DEF := $(ECO3)/layout/final/chcomp.def
+ECO3_RESET_X := python3 scripts/reset_x.py --design $(ECO3)/design.json --bench-root $(ECO3) \
+  --simulate '$(RESET_X_SIMULATE)'
+
+.PHONY: checks-eco3 scan-shift-eco3 scan-shift-eco3-self-test reset-x-netlist-eco3 reset-x-netlist-eco3-self-test
+.PHONY: reset-x-eco3 reset-x-eco3-self-test
+checks-eco3: scan-shift-eco3 reset-x-netlist-eco3 reset-x-eco3
+
+scan-shift-eco3: scan-shift-eco3-self-test
+	python3 scripts/scan_shift.py --build $(BUILD) --top-def $(ECO3_TOP_DEF) --kit $(KIT)/kit.mk \
+	  $(ECO2_CHAIN_LENGTHS) --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/scan_shift_eco3
+
+scan-shift-eco3-self-test: $(ECO3_TOP_DEF)
+	python3 scripts/scan_shift.py --self-test --cut-flop 'u_status_bridge.status_data*' --build $(BUILD) --top-def $(ECO3_TOP_DEF) \
+	  --kit $(KIT)/kit.mk --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/scan_shift_eco3_self_test
+
+reset-x-netlist-eco3: reset-x-netlist-eco3-self-test
+	python3 scripts/reset_x.py --netlists $(CHECKS)/scan_shift_eco3 --bench-root $(ECO3) \
+	  --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/reset_x_netlist_eco3
+
+reset-x-netlist-eco3-self-test: scan-shift-eco3
+	python3 scripts/reset_x.py --self-test --netlist-fault report-stalls --netlists $(CHECKS)/scan_shift_eco3 \
+	  --bench-root $(ECO3) --simulate '$(NETLIST_SIMULATE)' --out $(CHECKS)/reset_x_netlist_eco3_self_test
+
+reset-x-eco3: reset-x-eco3-self-test
+	$(ECO3_RESET_X) --out $(CHECKS)/reset_x_eco3
+
+reset-x-eco3-self-test: $(ECO3)/files.mk
+	$(ECO3_RESET_X) --self-test --rtl-fault report-stalls --out $(CHECKS)/reset_x_eco3_self_test

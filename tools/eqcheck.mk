@@ -47,6 +47,12 @@ $(eval $(call equivalence_level,chcomp,$(ECO1)/synth,$(ECO1)/equivalence,$(ECO1_
 .PHONY: equivalence-eco1
 equivalence-eco1: $(ECO1)/equivalence/passed
 
+# release 1.3: the top from its own patched copy (Makefile, ECO3)
+$(eval $(call equivalence_level,chcomp,$(ECO3)/synth,$(ECO3)/equivalence,$(ECO3_FILES),clk pclk,free,control_rule: off,--blackbox chcomp_engine))
+
+.PHONY: equivalence-eco3
+equivalence-eco3: $(ECO3)/equivalence/passed
+
 # placed netlists against the synthesized ones
 # $(call equivalence_placed,TOP,OUT,CLOCKS,EXTRA_JOB_LINE,BOXES)
 # The scan outputs come off both copies and scan_en is held at 0, so the functional logic is

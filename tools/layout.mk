@@ -398,3 +398,86 @@ check-handoff-eco2: views-eco2 check-handoff-self-test
 check-withdrawn-handoff-eco2: views-eco2
 	tclsh scripts/check_withdrawn.tcl $(ECO2_HANDOFF)/chcomp.v $(ECO2_HANDOFF)/chcomp.lef
 
+
+# release 1.3: functional ECO on the routed top of release 1.2 (flow/chcomp/eco_edit.tcl)
+# The ECO starts from release 1.2's routed database before fill, draws the
+# edits from its own patched copy's synthesis (scripts/eco_patch.py),
+# applies and routes them with the settings in eco_status_settings.tcl, and
+# then runs the ECO repair stage, fill, GDS and views on the result.
+ECO3_LAYOUT := $(ECO3)/layout
+ECO3_VIEWS := $(ECO3)/views
+ECO3_HANDOFF := $(ECO3)/handoff/chcomp
+ECO3_ENV = PLATFORM_DIR=$(KIT_PLATFORM_DIR) BUILD_DIR=$(ECO3_LAYOUT) LAYOUT_THREADS=$(ROUTE_THREADS) $(TOP_ROUTED_VIEWS)
+ECO3_EXACT := 'u_apb_regs.*' 'u_status_bridge.*'
+ECO3_PATCH := python3 scripts/eco_patch.py --new $(ECO3)/synth/chcomp.v --liberty $(ECO1_PATCH_LIBERTY) \
+  --prefix eco3_ --inserted 'scan_out*' --exact $(ECO3_EXACT)
+
+# $(call eco3_step,STAGE,FROM,INPUTS,ENVIRONMENT,SCRIPT,OUTPUTS)
+define eco3_step
+$(eval $(call content_stamp,$(ECO3_LAYOUT)/$(1)/inputs.sha,$(2) $(3) $(LAYOUT_COMMON) flow/common/corners.tcl flow/chcomp/settings.tcl flow/chcomp/closing_settings.tcl flow/chcomp/open_stage.tcl $(5),$(4) $(LAYOUT_VERSION)))
+
+$(ECO3_LAYOUT)/$(1)/chcomp.odb $(6) &: $(ECO3_LAYOUT)/$(1)/inputs.sha
+	@mkdir -p $(ECO3_LAYOUT)/$(1)
+	cp $(2) $(ECO3_LAYOUT)/$(1)/input.odb
+	$(ECO3_ENV) $(4) $(LAYOUT) -exit $(5) > $(ECO3_LAYOUT)/$(1)/$(1).log 2>&1 \
+	  || { tail -30 $(ECO3_LAYOUT)/$(1)/$(1).log; exit 1; }
+	grep -E '^($(1)|change|timing|route|antenna|fill):' $(ECO3_LAYOUT)/$(1)/$(1).log
+endef
+
+$(eval $(call eco3_step,start,$(ECO2_LAYOUT)/eco/chcomp.odb,,,flow/chcomp/eco_start.tcl,$(ECO3_LAYOUT)/start/chcomp.v $(ECO3_LAYOUT)/start/chcomp.def))
+
+$(ECO3_LAYOUT)/edits.tcl: $(ECO3_LAYOUT)/start/chcomp.v $(ECO3_LAYOUT)/start/chcomp.def $(ECO3)/synth/chcomp.v scripts/eco_patch.py
+	$(ECO3_PATCH) --old $(ECO3_LAYOUT)/start/chcomp.v --def $(ECO3_LAYOUT)/start/chcomp.def --out $@ \
+	  > $(ECO3_LAYOUT)/edits.log 2>&1 || { tail -20 $(ECO3_LAYOUT)/edits.log; exit 1; }
+	cat $(ECO3_LAYOUT)/edits.log
+
+$(eval $(call eco3_step,change,$(ECO3_LAYOUT)/start/chcomp.odb,$(ECO3_LAYOUT)/edits.tcl $(TOP_SDC) $(ROUTED_VIEWS) flow/chcomp/eco_status_settings.tcl,SDC=$(TOP_SDC) ECO_EDITS=$(ECO3_LAYOUT)/edits.tcl ECO_SETTINGS=flow/chcomp/eco_status_settings.tcl,flow/chcomp/eco_edit.tcl,$(ECO3_LAYOUT)/change/changes.rpt $(ECO3_LAYOUT)/change/chcomp.v))
+$(eval $(call eco3_step,eco,$(ECO3_LAYOUT)/change/chcomp.odb,$(TOP_MODE_SDCS) $(ROUTED_VIEWS) flow/common/eco.tcl,$(call ECO_ENV,$(TOP_MODE_SDCS)),flow/chcomp/eco.tcl,$(ECO3_LAYOUT)/eco/changes.rpt))
+$(eval $(call eco3_step,final,$(ECO3_LAYOUT)/eco/chcomp.odb,$(TOP_SDC) $(ROUTED_VIEWS) flow/common/final.tcl,SDC=$(TOP_SDC),flow/chcomp/final.tcl,$(ECO3_LAYOUT)/final/chcomp.def $(ECO3_LAYOUT)/final/chcomp.v))
+
+$(ECO3_LAYOUT)/gds/chcomp.gds: $(ECO3_LAYOUT)/final/chcomp.def $(ENGINE_STAGES)/gds/chcomp_engine.gds flow/common/stream.py
+	$(call top_gds,$<)
+
+$(ECO3_VIEWS)/chcomp.lef: $(ECO3_LAYOUT)/final/chcomp.odb flow/chcomp/views.tcl flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(ECO3_ENV) VIEWS_DIR=$(ECO3_VIEWS) $(LAYOUT) -exit flow/chcomp/views.tcl > $(@D)/views.log 2>&1 \
+	  || { tail -20 $(@D)/views.log; exit 1; }
+	grep -E '^(views|abstract):' $(@D)/views.log
+
+$(ECO3_HANDOFF)/chcomp.%.lib: $(ECO3_LAYOUT)/final/chcomp.odb $(TOP_VIEW_SDC) flow/common/handoff.tcl $(ENGINE_VIEWS)/chcomp_engine_routed.%.lib
+	@mkdir -p $(@D)
+	$(ECO3_ENV) LEVEL=chcomp CORNER=$* HANDOFF_DIR=$(@D) VIEW_SDC=$(TOP_VIEW_SDC) TIMING_MODEL=1 \
+	  BLOCK_LIB=$(ENGINE_VIEWS)/chcomp_engine_routed.$*.lib \
+	  $(LAYOUT) -exit flow/common/handoff.tcl > $(@D)/handoff_$*.log 2>&1 || { tail -20 $(@D)/handoff_$*.log; exit 1; }
+
+$(ECO3_HANDOFF)/chcomp.%.sdc: $(ECO3_LAYOUT)/final/chcomp.odb constraints/chcomp.%.sdc flow/common/handoff.tcl $(HANDOFF_ENGINE_LIB)
+	@mkdir -p $(@D)
+	$(ECO3_ENV) LEVEL=chcomp CORNER=slow MODE=$* MODE_SDC=constraints/chcomp.$*.sdc HANDOFF_DIR=$(@D) BLOCK_LIB=$(HANDOFF_ENGINE_LIB) \
+	  $(LAYOUT) -exit flow/common/handoff.tcl > $(@D)/handoff_$*.log 2>&1 || { tail -20 $(@D)/handoff_$*.log; exit 1; }
+
+# The edited netlist must hold the new synthesis's logic at every point; the
+# start netlist, which does not, is the check's failing case.
+.PHONY: check-eco3 check-eco3-self-test
+check-eco3: check-eco3-self-test $(ECO3_LAYOUT)/change/chcomp.v
+	$(ECO3_PATCH) --verify --old $(ECO3_LAYOUT)/change/chcomp.v
+
+check-eco3-self-test: $(ECO3_LAYOUT)/start/chcomp.v $(ECO3)/synth/chcomp.v
+	! $(ECO3_PATCH) --verify --old $(ECO3_LAYOUT)/start/chcomp.v > $(ECO3_LAYOUT)/verify_start.log
+	grep -E '^eco-patch: [0-9]+ points, [1-9][0-9]* differ' $(ECO3_LAYOUT)/verify_start.log
+
+.PHONY: eco3 views-eco3
+eco3: $(ECO3_LAYOUT)/gds/chcomp.gds
+views-eco3: eco3 views-eco2 $(ECO3_VIEWS)/chcomp.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO3_HANDOFF)/chcomp.$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(ECO3_HANDOFF)/chcomp.$(mode).sdc)
+	cp $(ECO3_LAYOUT)/gds/chcomp.gds $(ECO3_VIEWS)/chcomp.lef $(ECO3_HANDOFF)/
+	rm -rf $(ECO3)/handoff/chcomp_engine
+	cp -r $(HANDOFF)/chcomp_engine $(ECO3)/handoff/
+	ls -l $(ECO3)/handoff/*
+
+# the checks of release 1.0's views on those of release 1.3
+.PHONY: check-handoff-eco3 check-withdrawn-handoff-eco3
+check-handoff-eco3: views-eco3 check-handoff-self-test
+	$(CHECK_HANDOFF_SDC) --corners "$(HANDOFF_CHECK_CORNERS)" --blocks chcomp_engine --logs $(ECO3)/handoff_check/sdc $(ECO3)/handoff chcomp
+
+check-withdrawn-handoff-eco3: views-eco3
+	tclsh scripts/check_withdrawn.tcl $(ECO3_HANDOFF)/chcomp.v $(ECO3_HANDOFF)/chcomp.lef

@@ -53,3 +53,10 @@ $(eval $(call synth_level,chcomp,$(ECO1)/synth,$(ECO1_FILES),constraints/chcomp.
 
 .PHONY: synth-eco1
 synth-eco1: $(ECO1)/synth/chcomp.v
+
+# release 1.3: the top from its own patched copy (Makefile, ECO3), with
+# release 1.1's derate, since the copy holds release 1.1's counters too
+$(eval $(call synth_level,chcomp,$(ECO3)/synth,$(ECO3_FILES),constraints/chcomp.func.sdc,effort $(SYNTH_EFFORT) derate $(ECO1_SYNTH_DERATE) blackbox chcomp_engine $(if $(ENGINE_VIEW_FOUND),view $(ENGINE_VIEW_FOUND)) $(if $(ENGINE_VIEW_LEF_FOUND),view_lef $(ENGINE_VIEW_LEF_FOUND)),$(ENGINE_VIEW_FOUND) $(ENGINE_VIEW_LEF_FOUND)))
+
+.PHONY: synth-eco3
+synth-eco3: $(ECO3)/synth/chcomp.v
