@@ -265,17 +265,22 @@ reset meets a transfer (Interface, Where requests meet).
 ==================  ===========================  ===========================
 ports               during a core reset          during an APB reset
 ==================  ===========================  ===========================
-``ingest_ready``    low, until the first fetch   unchanged, until the next
-                    after the reset              layer boundary
-``report_valid``,   0                            unchanged
+``ingest_ready``    0 from the third rising      unchanged, until the next
+                    edge of ``clk`` after        layer boundary
+                    ``rst_n`` falls (the first
+                    with ``test_mode`` at 1),
+                    until the first fetch after
+                    the reset
+``report_valid``,   0 from the same edge         unchanged
 ``report_last``,
 ``report_data``
-``apb_ready``       reads of ``pclk`` registers  low; a transfer begun in
-                    complete as usual, reads of  the reset completes one
-                    core registers complete at   cycle after it ends
-                    once with data 0 (about 2
-                    ``pclk`` cycles after
-                    ``rst_n`` falls)
+``apb_ready``       reads of ``pclk`` registers  0 from the third rising
+                    complete as usual, reads of  edge of ``pclk`` after
+                    core registers complete at   ``presetn`` falls (the first
+                    once with data 0 (about 2    with ``test_mode`` at 1); a
+                    ``pclk`` cycles after        transfer begun in the reset
+                    ``rst_n`` falls)             completes one cycle after it
+                                                 ends
 ``apb_rdata``,      0 for core registers         0
 ``apb_slverr``
 ``scan_out``        follows the last register    the same
@@ -291,7 +296,11 @@ port           width  use
 ``scan_en``    1      high shifts every chain and holds every clock gate
                       open
 ``test_mode``  1      high passes ``rst_n`` and ``presetn`` straight to
-                      the registers, past both synchronizers
+                      the registers, past both synchronizers (the
+                      engines still through their register in the top).
+                      Nothing else changes, so with ``scan_en`` at 0 the
+                      block works as in functional operation, with the
+                      resets taken straight from their ports.
 ``scan_in``    34     chain inputs, west edge
 ``scan_out``   34     chain outputs, east edge
 =============  =====  ==================================================

@@ -101,9 +101,13 @@ Registers
 APB is 32 bits wide with ``apb_ready`` and ``apb_slverr``. A write completes
 in its first access cycle. A read of a ``pclk`` register completes in its
 first access cycle; a read of a core register waits for the status
-handshake, except during a core reset (see Where requests meet). An address that is not
+handshake, except during a core reset (see Where requests meet). Outside a
+core reset, a read of a core register completes at most 6 ``pclk`` cycles
+after its setup phase begins, or at most 7 when its setup phase begins at
+the edge that completes another core read. An address that is not
 in the table, or not a multiple of 4, and a write to a read-only register
 end with ``apb_slverr`` high and read data 0; such a write changes nothing.
+Bits outside a field are ignored on write and read as 0.
 
 =======  =============  ====  ============  =====  ====================================
 offset   name           kind  reset         since  content
@@ -115,7 +119,8 @@ offset   name           kind  reset         since  content
 0x00C    STATUS         ro    0             1.0    [0] configuration fetched since
                                                    the core reset; [1] a layer is in
                                                    flight
-0x010    LAYERS_IN      ro    0             1.0    layers accepted by dispatch
+0x010    LAYERS_IN      ro    0             1.0    layers whose first beat the
+                                                   ingest port has taken
 0x014    LAYERS_OUT     ro    0             1.0    reports sent (after word 7)
 0x018    MALFORMED      ro    0             1.0    reports with the malformed flag
 0x01C    SATURATED      ro    0             1.0    reports with the saturation flag
@@ -139,17 +144,17 @@ table. Software tells the revisions apart by ID[7:0].
 
 The registers from STATUS to LAYER_MAX, INGEST_STALLS and REPORT_STALLS
 are kept in the core and cleared by a core reset, and an APB reset alone
-leaves them as they are; the counters wrap at 2^32. LAYERS_IN counts a layer at its
-first beat. LAYERS_OUT, MALFORMED, SATURATED, LOOP_MAX and LAYER_MAX
-change when word 7 of a report leaves the port, and STATUS[1] follows one
-cycle later. CTRL, MASK, SCALE and ID are kept in
+leaves them as they are; the counters wrap at 2^32. LAYERS_IN counts a layer
+when the ingest port takes its first beat. LAYERS_OUT, MALFORMED,
+SATURATED, LOOP_MAX and LAYER_MAX change when word 7 of a report leaves the
+port, and STATUS[1] follows one cycle later. CTRL, MASK, SCALE and ID are kept in
 ``pclk``.
 
 The stall counters count the core cycles in which the core is out of reset
 and the stream's valid is high and its ready low at the ports. After a core
 reset, the first cycle counted is the one that begins at the second rising
-edge of ``clk`` after ``rst_n`` rises (with ``test_mode`` at 1, the one that
-begins at the first edge). A counter that counts every cycle wraps after
+edge of ``clk`` after ``rst_n`` rises (with ``test_mode`` at 1, the cycle in
+which ``rst_n`` rises). A counter that counts every cycle wraps after
 2^32 cycles, 3.88 s, so software that takes differences modulo 2^32 must
 read it at least that often. A stall is
 registered on its way to the counter, so INGEST_STALLS takes it into
@@ -178,11 +183,12 @@ core fetches the configuration              The fetch takes either the old
 Write to MASK with layers in flight         Reports of every accepted layer
                                             leave once each, in ingest
                                             order. The new mask applies
-                                            from the next layer that
-                                            dispatch starts after the fetch.
+                                            from the next layer whose first
+                                            beat the ingest port takes after
+                                            the fetch.
 Write to SCALE in mid-traffic               Each layer uses one shift, the
-                                            one fetched before its first
-                                            beat was accepted.
+                                            one fetched before the ingest
+                                            port took its first beat.
 Read of a core register during a core       Returns 0 with ``apb_ready`` in
 reset                                       the first access cycle, once the
                                             reset has crossed into ``pclk``
@@ -196,15 +202,24 @@ Core reset during a status read             The read ends with 0, or with
                                             the read can return a mix of the
                                             two, so software must discard a
                                             read that a core reset overlaps.
-Ingest during a core reset                  ``ingest_ready`` is low from the
-                                            cycle the reset reaches the
-                                            core until the first fetch after
-                                            it. Layers in flight are lost.
+Ingest during a core reset                  ``ingest_ready`` and the report
+                                            outputs are 0 from the third
+                                            rising edge of ``clk`` after
+                                            ``rst_n`` falls (the first with
+                                            ``test_mode`` at 1), and
+                                            ``ingest_ready`` stays 0 until
+                                            the first fetch after the reset.
+                                            Layers in flight are lost, with
+                                            any beat taken up to that edge.
 Ingest during an APB reset alone            Ingest goes on; at the next layer
                                             boundary the fetched defaults
                                             (enable 0) stop it. Layers in
                                             flight still report.
-APB access during an APB reset              ``apb_ready`` stays low. A
+APB access during an APB reset              ``apb_ready`` is 0 from the
+                                            third rising edge of ``pclk``
+                                            after ``presetn`` falls (the
+                                            first with ``test_mode`` at 1)
+                                            until the reset ends. A
                                             write, a read of a ``pclk``
                                             register or an access that ends
                                             in an error, whose setup phase
@@ -212,6 +227,12 @@ APB access during an APB reset              ``apb_ready`` stays low. A
                                             one cycle after it ends. A read
                                             of a core register waits for the
                                             status handshake.
+APB access set up before ``presetn``        It either completes no later
+falls                                       than the edge at which the reset
+                                            acts, and a write is then lost
+                                            to the reset, or it is held
+                                            through the reset and ends as
+                                            one set up inside it.
 Read of a core register in the first        Returns 0 in its first access
 ``pclk`` cycle after a core reset ends      cycle: the end of the reset takes
                                             about 3 ``clk`` and 2 ``pclk``

@@ -196,7 +196,13 @@ beam at a time: lane 0 computes ``r`` = 0 then 1 and lane 1 ``r`` = 2 then 3,
 so every cycle writes one half word. A beam takes 64 cycles and a layer 512.
 Pursuit reads a 128-bit word every second cycle and handles two beam values
 a cycle, so a pass takes 512 cycles. With ``LANES`` = 1 the transform needs a
-32-word pairing buffer and both steps take twice as long.
+32-word pairing buffer and takes twice as long. Pursuit then reads a word
+every fourth cycle, and passes 2 to 8 read their first word two cycles
+early, so a pass spans 1,021 cycles (pass 1) or 1,023 from its first read
+to its last, the loop stays at 8 cycles and ``LAYER_MAX`` reads 8,231
+(the pursuit unit testbench run with ``LANES`` at 1). A one-lane build is
+held only to the loop's limit of 9 cycles, because the limits of 4,250 and
+531 cycles are those of two lanes.
 
 The banks swap roles every pass: the transform writes bank A for even
 layers of an engine and B for odd ones; pass 1 reads that bank, passes 2 to 7
@@ -380,13 +386,18 @@ Configuration crossing
 The core fetches ``CTRL``, ``MASK`` and ``SCALE`` by a four-phase request and
 acknowledge handshake when it leaves reset, and at each layer boundary
 (no layer in the framer) after a write to any of them. APB writes never
-wait for it. A write that lands between the core's request and the
-capture in ``pclk`` is taken by that same fetch, and a later one by the
-next fetch. After a core reset the core waits until the acknowledge is
-low before its first request, and no layer starts in the cycle in which a
-fetch loads. The transform shift travels with each layer: dispatch takes
-it at the layer's first beat, so a write first affects the first layer whose
-first beat is accepted after the fetch.
+wait for it. The zero fill of a short layer does not hold the framer, so a
+fetch can run during the fill. A write that lands between the core's
+request and the capture in ``pclk`` is taken by that same fetch, and a
+later one by the next fetch. After a core reset the core waits until the
+acknowledge is low before its first request, and no layer starts in the
+cycle in which a fetch loads. The transform shift travels with each layer.
+The shift is taken when the layer's first beat is taken at the port, so a
+write first affects the first layer whose first beat is taken after the
+fetch. If the framer holds no layer from a write's completion until the
+next layer's first beat, that layer and every later one use the written
+value when that beat is taken at least 4 ``pclk`` cycles after the write
+completes, or at least 7 when the write lands during a fetch.
 
 Status reads cross back by the same kind of handshake. A read of a core
 register waits until the core has answered. During a core reset, or while

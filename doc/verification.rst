@@ -61,8 +61,9 @@ follow in that order. The shift that a layer must carry is fixed when it
 starts. After a write to ``SCALE`` a layer started within 1.5 us of the
 write's completion may carry the old or the new shift, but once one layer
 has carried the new shift every later one must. The bench allows 1.5 us for
-a fetched configuration to reach dispatch, which is about ten times the
-four-phase handshake and covers at least three layer boundaries under load.
+a fetched configuration to reach dispatch, which is about twenty times the
+longest fetch (7 ``pclk`` cycles) and covers at least three layer boundaries
+under load.
 
 Checks in every run
 -------------------

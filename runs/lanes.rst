@@ -54,6 +54,23 @@ limits. The engine outline has to be sized from this netlist, not from the
 estimate: 6,794 um² of cells and 3,440 um² of SRAMs at 53% need about
 19,300 um² of core before taps and scan flops.
 
+Cycle counts at one lane
+------------------------
+
+The pursuit unit testbench (``tb/unit/pursuit_tb.sv`` with the files of
+``tb/unit/pursuit.f``), built in Verilator with ``LANES`` overridden to 1
+and run on ``tests/cases/engine_random`` for 4 layers, printed for every
+layer::
+
+    layer 0: gap 8 cycles, pass 1023 cycles (first to last read), layer 8231 cycles, sat 0
+    PASS pursuit_tb: /work/main/tests/cases/engine_random LANES 1, 4 layers
+
+At two lanes the same bench gives 4,137 cycles a layer and passes of 511
+cycles. One lane reads a word every fourth cycle, and passes 2 to 8 read
+their first word two cycles early, so the loop stays at 8 cycles. The
+one-lane figures rest on the unit bench alone, not on a synthesized or laid
+out one-lane engine.
+
 Not checked
 -----------
 
