@@ -396,3 +396,14 @@ doc/images/eco2_area.png: $(ECO2_LAYOUT)/final/chcomp.def $(ECO2_LAYOUT)/scan/ch
 	python3 scripts/shrink_png.py $(BUILD)/pictures/eco2_area.png $@ 2
 
 layout-pictures: doc/images/eco2_area.png
+
+# the area that the status ECO changed, around the status bridge
+ECO3_PICTURE_AREA := 240 140 340 210
+
+doc/images/eco3_area.png: $(ECO3_LAYOUT)/final/chcomp.def $(ECO3_LAYOUT)/change/changes.rpt $(ECO3_LAYOUT)/eco/changes.rpt scripts/eco_picture.py scripts/shrink_png.py
+	mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) scripts/eco_picture.py --def $< --lef $(ECO_PICTURE_LEFS) --changes $(wordlist 2,3,$^) \
+	  --area $(ECO3_PICTURE_AREA) --width 1600 --out $(BUILD)/pictures/eco3_area.png
+	python3 scripts/shrink_png.py $(BUILD)/pictures/eco3_area.png $@ 2
+
+layout-pictures: doc/images/eco3_area.png

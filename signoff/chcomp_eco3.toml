@@ -154,8 +154,8 @@ plusargs = ["+test=workload", "+test=directed", "+test=framing", "+test=mask", "
 
 # ECO targets, set from the edits before the first ECO run. The patch
 # replaces the input logic of the 35 registers that lose the core reset (the
-# word, the acknowledge and the request synchronizer): 141 cells in place of
-# 146, with a few repair buffers at most. Old cells are locked, so none moves
+# word, the acknowledge and the request synchronizer) and of apb_ready:
+# about 140 cells in place of about 150, with a few repair buffers at most. Old cells are locked, so none moves
 # or is resized. About three nets a new cell are routed again, with the
 # neighbours that the router redraws. Setup must stay within 10 ps of
 # release 1.2 (eco2-record: setup +29.6 ps, shift setup +200.7 ps) and hold

@@ -1,3 +1,17 @@
+--- a/rtl/apb_regs.sv
++++ b/rtl/apb_regs.sv
+@@ -132,7 +132,10 @@
+       apb_ready <= 1'b1;
+       apb_slverr <= 1'b0;
+       apb_rdata <= status_data;
+-    end else if (access & ~apb_ready & waiting & ~status_req & ~core_alive_sync) begin
++    // A read whose request the core reset leaves unanswered ends with 0 as
++    // the request drops, so it never asks again and takes a value from after
++    // the reset.
++    end else if (access & ~apb_ready & waiting & ~core_alive_sync) begin
+       apb_ready <= 1'b1;
+       apb_slverr <= 1'b0;
+       apb_rdata <= 32'd0;
 --- a/rtl/status_bridge.sv
 +++ b/rtl/status_bridge.sv
 @@ -34,9 +34,12 @@
