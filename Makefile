@@ -71,7 +71,7 @@ ECO2 := $(BUILD)/eco/scan_chains
 # routed top of release 1.2. Its patches in eco/status_hold apply after
 # those of release 1.1, to a copy of its own.
 ECO3 := $(BUILD)/eco/status_hold
-ECO3_PATCHES := eco/status_hold/rtl.patch
+ECO3_PATCHES := eco/status_hold/rtl.patch eco/status_hold/tb.patch
 $(eval $(call content_stamp,$(ECO3)/inputs.sha,$(ECO1_PATCHES) $(ECO3_PATCHES) $(ECO1_SOURCES),))
 
 $(ECO3)/files.mk: $(ECO3)/inputs.sha
@@ -195,7 +195,7 @@ check-eco2-frozen: $(ECO2)/layout/scan/changes.rpt $(ECO2)/layout/eco/changes.rp
 
 # release 1.3: the ECO on the routed top of release 1.2, its sign-off with
 # the same bars, and the project's own checks on it
-ECO3_SCRIPTS ?= equivalence-eco3 check-eco3 check-eco3-frozen check-scan-eco3 flat-timing-eco3 check-handoff-eco3 check-withdrawn-handoff-eco3 checks-eco3
+ECO3_SCRIPTS ?= equivalence-eco3 status-hold-before status-hold-check check-eco3 check-eco3-frozen check-scan-eco3 flat-timing-eco3 check-handoff-eco3 check-withdrawn-handoff-eco3 checks-eco3
 .PHONY: signoff-eco3
 signoff-eco3:
 	$(MAKE) views-eco3

@@ -141,16 +141,19 @@ text = ["if (layer_count != 16'hffff) begin"]
 reason = "with no stall inside a layer the layer counter stops at 4,137 cycles and never reaches its limit of 65,535"
 
 # The top bench once more with a checker bound into every clock gate cell,
-# which the design rules keep out of the main bench.
+# and the checkers of the status word and the configuration copy bound into
+# apb_regs and config_fetch, which the design rules keep out of the main
+# bench.
 [[extra_bench]]
 top = "chcomp_tb"
 files = [
   "build/eco/status_hold/tb/sram/fakeram_256x64.sv",
   "build/eco/status_hold/tb/sram/fakeram7_256x32.sv",
   "build/eco/status_hold/tb/chcomp_tb.sv",
-  "build/eco/status_hold/tb/gate_check.sv"
+  "build/eco/status_hold/tb/gate_check.sv",
+  "build/eco/status_hold/tb/status_hold_check.sv"
 ]
-plusargs = ["+test=workload", "+test=directed", "+test=framing", "+test=mask", "+test=scale", "+test=backpressure,stalls", "+test=core_reset_even", "+test=core_reset_odd,stall_resets", "+test=apb_reset_even", "+test=apb_reset_odd", "+test=status,revision", "+test=engines"]
+plusargs = ["+test=workload", "+test=directed", "+test=framing,status_sweep", "+test=mask", "+test=scale", "+test=backpressure,stalls", "+test=core_reset_even", "+test=core_reset_odd,stall_resets", "+test=apb_reset_even,fetch_sweep", "+test=apb_reset_odd", "+test=status,revision", "+test=engines"]
 
 # ECO targets, set from the edits before the first ECO run. The patch
 # replaces the input logic of the 35 registers that lose the core reset (the
