@@ -251,6 +251,28 @@ the working tree on 2026-12-23, from the ECO build of release 1.2:
 - Reset X on release 1.1's RTL (``make reset-x-eco1``): its self-test and
   all four runs pass, as in the run above.
 
+Release 1.3
+-----------
+
+``make checks-eco3`` runs the same checks on the routed top of release 1.3
+(``build/eco/status_hold/layout/final/chcomp.def``), whose chains are
+those of release 1.2, with the scan shift's self-test cut at a register
+whose input logic the ECO replaced, and the reset X check on the patched
+copy's RTL with its own bench (``make reset-x-eco3``). The core side of the
+status read has no reset in this release, and ``status_data`` stays X
+until the first answer, which no control output shows. In the working
+tree on 2026-12-23, from the ECO build of release 1.3:
+
+- Scan shift self-test: the cut at ``u_status_bridge.status_data[18]``
+  fails chain 32 with 257 unknown bits and chain 21 with its wrong
+  parity. Scan shift: all 34 chains pass, chain 32 with 4,586 flops and
+  chain 33 with 75, as the chain map gives.
+- Reset X on the netlists: the self-test opens the D input of
+  REPORT_STALLS bit 0 and is caught at 0x030, and the engine and the three
+  top runs pass.
+- Reset X on the RTL: the self-test takes the count's reset out of the
+  stall counter and is caught at 0x030, and all four runs pass.
+
 Not covered
 -----------
 
@@ -292,7 +314,8 @@ every register, so the list is empty.
 ``make check-scan`` runs the self-test and then the check on the engine and
 the top of release 1.0, with logs in ``build/vscripts/scan_check/``. Another
 top is checked with ``CHECK_SCAN_TOP=<netlist>``, and ``make
-check-scan-eco2`` checks the top of release 1.2. The self-test runs the
+check-scan-eco2`` and ``make check-scan-eco3`` check the tops of releases 1.2
+and 1.3. The self-test runs the
 check on the routed top of release 1.1, whose stall counters were added as
 plain flops, and expects it to fail with exactly 67 registers off chain,
 all in ``u_ingest_stalls`` and ``u_report_stalls``.
@@ -338,6 +361,14 @@ checked with the engine netlist of release 1.0.
      - fail
    * - release 1.2 top, ``build/eco/scan_chains/layout/final/chcomp.v``
        (``make check-scan-eco2``)
+     - 4,661
+     - 4,661
+     - 0
+     - 34
+     - 4,586
+     - pass
+   * - release 1.3 top, ``build/eco/status_hold/layout/final/chcomp.v``
+       (``make check-scan-eco3``)
      - 4,661
      - 4,661
      - 0

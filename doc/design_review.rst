@@ -383,11 +383,15 @@ requirements and these documents alone.
        and 0, where the interface said it ends with 0. The hazard is
        release 1.0's, and the new 32-bit counters go through it.
      - serious
-     - Not mended in 1.1, whose change may touch nothing else. The
-       interface now gives the outcome (0, the value before the reset, or
-       a mix) and tells software to discard such a read. A status word
-       that holds through a core reset is the fix for a later revision.
-     - Open: no bench run resets the core at that edge.
+     - Mended in release 1.3: the request synchronizer and the answer
+       register of ``status_bridge`` have no core reset and follow the
+       request alone, so a core reset never changes the word while
+       ``pclk`` can still see the acknowledge (Specification,
+       Configuration crossing).
+     - The word checker in the bench that binds checkers, with a core
+       reset swept across a status read: it fails on release 1.2's RTL
+       (``make status-hold-before``) and passes on 1.3's
+       (``chcomp-eco3``).
    * - E2
      - A core reset of four ``clk`` cycles (3.6 ns) is never seen by
        ``pclk``: ``core_alive`` is low for less than a ``pclk`` period, so
@@ -497,8 +501,9 @@ the same way, and release 1.2 takes up what it found.
        (E1) and the counters' latency, which the bench does not check
        (E6).
      - serious, minor
-     - Not part of release 1.2, which changes no function.
-     - Open, as E1 and E6.
+     - Not part of release 1.2, which changes no function. E1 is
+       mended in release 1.3.
+     - E1 as above. E6 open.
    * - S5
      - The picture of release 1.1's changed area was said to highlight
        the new cells, but the layout viewer in batch mode ignores
@@ -518,3 +523,76 @@ the same way, and release 1.2 takes up what it found.
        route differs from the start DEF: 179 windows for release 1.1
        (all covered by its five draws) and 70 for release 1.2.
      - Runs record, DRC windows (release 1.1 and the scan ECO).
+
+Review of the release 1.3 change
+--------------------------------
+
+The change of release 1.3 (the patch, the specification's Configuration
+crossing, the interface's rows on resets and the integration notes'
+Resets) was reviewed by a reviewer with no part in it, from the
+requirements, these documents and the RTL. The reviewer worked the cases
+by hand and in a simulation of the crossing alone (the two reset
+synchronizers, ``apb_regs``, ``config_fetch``, the stall counters and
+``status_bridge``, wired as in the top, with made-up layer events). That
+simulation checked at every capture that the answer belongs to the read's
+own request and index and that ``status_data`` had been still for 10 ns,
+and it failed 438 times on release 1.2's RTL. On the RTL under review it
+found no mixed word, no stale answer, no hang and no wrong configuration
+load in core resets from one ``clk`` cycle to 60 ns, APB resets, both
+together, ``test_mode`` at 1, back-to-back reads and power-up from random
+and unknown states. With ``clk`` slowed to 200 MHz the configuration copy
+and stale answers fail in 1.2 and 1.3 alike, which is why the
+specification now states the clock ratio that the argument needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A core reset of 9 ns, seen by ``pclk`` for one cycle, during a read
+       of STATUS (0x3): the request drops with ``core_alive`` low, is
+       raised again once it returns, and the core answers after its fetch,
+       so the read ends with 0x1, a value from after the reset.
+     - moderate
+     - The read ends with 0 at the edge at which its request drops
+       unanswered, and never asks again (``apb_ready``'s input in the
+       patch).
+     - The same simulation on the mended RTL, outside the repository: no
+       STATUS read set up before the reset returns a later value. The
+       bench's ``status_sweep`` reads LAYERS_IN, which is 0 after a reset,
+       so it does not show this case (listed in Verification, Release
+       1.3).
+   * - H2
+     - The specification said that the registers without a reset settle
+       within three ``clk`` cycles of an APB reset. ``status_data`` keeps
+       its power-up value (X in four states) until the first answer, and
+       with a metastable first stage the acknowledge clears at the fourth
+       edge.
+     - minor
+     - The specification gives four cycles for the acknowledge and the
+       synchronizer, and says that the word is undefined until the first
+       answer and only taken with an acknowledge.
+     - ``make reset-x-eco3`` (no control output unknown after reset).
+   * - H3
+     - The integration notes said that ``rst_n`` resets every ``clk``
+       register but the status read's core side, while engine datapath
+       registers and the reset synchronizers' stages have no reset.
+     - minor
+     - The notes refer to the specification's rule.
+     - Documents.
+   * - H4
+     - The integration notes asked for ``clk`` running while ``presetn``
+       is held at power-up. Reads came out right with ``presetn`` released
+       before ``clk`` starts, because the request is already 0 when the
+       core side first clocks.
+     - minor
+     - The clause is dropped; the rule that a clock runs while its own
+       reset is held covers the rest.
+     - The review's late-clock power-up simulation, outside the
+       repository.
+

@@ -242,17 +242,21 @@ Resets
 ------
 
 Both resets are active low. Each passes a two-stage synchronizer clocked
-by its own domain, and every register is reset synchronously, so the
-clock must run while a reset is held. ``rst_n`` resets every register
-on ``clk``, the engines through one more register in the top next to each
-engine. ``presetn`` resets every register on ``pclk``, the APB register
+by its own domain, and the resets are synchronous, so the clock must run
+while a reset is held. ``rst_n`` resets the registers on ``clk`` that the
+specification gives a reset (Clocks and resets), the engines through one
+more register in the top next to each engine. The core side of the status
+read (its request synchronizer, ``status_ack`` and ``status_data``) has
+none and follows the APB side's request. ``presetn`` resets every register
+on ``pclk`` but the two stages of its own synchronizer, the APB register
 file among them. Either reset may be asserted and released at any time,
 and either may be applied alone. A reset must last at least four cycles
 of its own clock, which covers the two synchronizer stages, the engines'
 reset register and one cycle in reset. For the APB side to see a core
 reset (reads of core registers then end with 0 at once), ``rst_n`` must
 stay low for at least three ``pclk`` periods (30 ns). A shorter core reset
-resets the core, but a read may then wait for the handshake instead.
+resets the core, but a read may then wait for the handshake instead, and
+ends with 0 or with the value from before the reset.
 
 A core reset alone loses the layers in flight and keeps ``CTRL``,
 ``MASK`` and ``SCALE``. After it ends, the core fetches the configuration
@@ -542,6 +546,42 @@ positions    new registers, in chain order
 2065-2076    ``u_report_stalls.count[11]``, ``u_report_stalls.stage``, then
              ``u_report_stalls.count`` bits 3, 22, 19, 26, 23, 5, 18, 1, 12, 17
 ===========  =================================================================
+
+Release 1.3
+-----------
+
+Release 1.3 holds the status word through a core reset, as an ECO on the
+routed top of release 1.2. A read of a core register that a core reset
+overlaps now ends with 0 or with the value captured before the reset,
+never with a mix of the two, so software need not discard such a read.
+The engine is release 1.0's. For chip integration:
+
+=====================  =======================================================
+item                   change from release 1.2
+=====================  =======================================================
+status reads           a core reset no longer changes the word of a read
+                       under way, and a read whose request the reset leaves
+                       unanswered ends with 0 (Interface, Where requests
+                       meet)
+resets                 the core side of the status read (request
+                       synchronizer, ``status_ack``, ``status_data``) has no
+                       reset and follows the APB side's request
+registers, ID, pins,   none: the same register map, ID 0x43430101, the same
+outline, scan          pins in the same places, the same die and budgets,
+                       and the chains of release 1.2 with their lengths and
+                       positions
+top views              new GDS, Liberty at each corner, netlist, SPEF and
+                       both SDCs, in ``build/eco/status_hold/handoff/chcomp``
+                       (``make views-eco3``); the LEF is that of release
+                       1.0 byte for byte, and the engine's files are
+                       release 1.0's
+=====================  =======================================================
+
+The ECO changes the input logic of 36 registers and moves none, so the
+scan patterns of release 1.2 shift as they did. The logic that they
+capture into ``u_status_bridge`` and ``apb_ready`` is new, so patterns
+whose capture reaches those registers must be generated again from the
+hand-off netlist of release 1.3.
 
 Known limits
 ------------

@@ -196,12 +196,13 @@ reset                                       the first access cycle, once the
                                             ``rst_n`` falls).
 Core reset during a status read             The read ends with 0, or with
                                             the value captured before the
-                                            reset. Where the reset clears
-                                            the status word in the ``clk``
-                                            cycle that ``pclk`` samples it,
-                                            the read can return a mix of the
-                                            two, so software must discard a
-                                            read that a core reset overlaps.
+                                            reset, never a mix of the two.
+                                            A read that the core answers in
+                                            the first four ``clk`` cycles
+                                            after the reset ends takes the
+                                            value then, which is 0 except in
+                                            a stall counter that has counted
+                                            those cycles.
 Ingest during a core reset                  ``ingest_ready`` and the report
                                             outputs are 0 from the third
                                             rising edge of ``clk`` after

@@ -364,10 +364,11 @@ pclk    100 MHz       APB register file
 ======  ============  ====================================================
 
 Each of ``rst_n`` and ``presetn`` passes a two-stage synchronizer in its own
-domain. Every control flip-flop has a synchronous reset. Datapath registers
+domain. Every control flip-flop has a synchronous reset, except the core
+side of the status read (see Configuration crossing). Datapath registers
 in the engine that are always written before they are read have none,
 which saves about a tenth of the engine's cells; the top resets every
-flip-flop. ``test_mode`` selects
+other flip-flop. ``test_mode`` selects
 the reset port over the synchronizer. The top sends each engine a registered
 ``rst_n``.
 
@@ -399,10 +400,31 @@ next layer's first beat, that layer and every later one use the written
 value when that beat is taken at least 4 ``pclk`` cycles after the write
 completes, or at least 7 when the write lands during a fetch.
 
-Status reads cross back by the same kind of handshake. A read of a core
-register waits until the core has answered. During a core reset, or while
-the core is still leaving it, a read of a core register returns 0 without
-waiting.
+Status reads cross back by the same kind of handshake, which the core
+answers. A read of a core register waits until the core has answered.
+During a core reset, or while the core is still leaving it, a read of a
+core register returns 0 without waiting.
+
+A word that one side takes on a synchronized request or acknowledge must
+stay still while that side can still see the handshake. The core takes
+the held configuration, and the register index of a status read, at most
+four ``clk`` cycles (3.6 ns) after the ``pclk`` edge that raised the
+acknowledge or the request. The next ``pclk`` edge, the first at which an
+APB reset could change them, comes 10 ns after that edge, so the APB reset
+never meets them. This rests on four ``clk`` periods being shorter than
+one ``pclk`` period. The status word goes the other way, and ``pclk`` takes
+it up to three ``pclk`` cycles after the acknowledge rises, so a core reset
+can come in between. The core side of the status read therefore has no
+core reset. Its request synchronizer and its answer register
+(``status_ack``, ``status_data``) follow the request alone, which an APB
+reset lowers, and the word changes only when the core answers a new
+request. A read that a core reset overlaps ends with 0 or with the value
+captured before the reset, never with a mix (Interface, Where requests
+meet). A read that a core reset leaves unanswered ends with 0 as its
+request drops, and never asks again. After power-up the acknowledge and
+the request synchronizer settle to 0 within four ``clk`` cycles of the APB
+reset, which holds the request at 0. ``status_data`` keeps its power-up
+value until the first answer, and is only taken with an acknowledge.
 
 Test
 ----

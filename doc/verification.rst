@@ -864,3 +864,91 @@ new links themselves are shifted by the scan shift check (``make
 checks-eco2``), whose self-test cuts chain 32 at a register that the ECO
 added, and ``make check-scan`` shows that no register of the top is off a
 chain. The weaknesses of the 1.1 bench above stand as they are.
+
+Release 1.3
+-----------
+
+Release 1.3 holds the status word through a core reset (Specification,
+Configuration crossing). A two-state run always resolves the capture of a
+changing word to one side, so the ports never show the mixed word that the
+hazard gives, and the test watches the word itself. The patch
+``eco/status_hold/tb.patch`` adds two checkers, bound in the bench that
+binds checkers (``tb/status_hold_check.sv``), and two runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check or run
+     - what it holds
+   * - status word checker, in ``apb_regs``
+     - ``status_data`` never changes while ``status_ack_sync`` is high. It
+       watches every change of the word, since the word changes on
+       ``clk`` edges.
+   * - configuration checker, in ``config_fetch``
+     - ``held_enable``, ``held_mask`` and ``held_shift`` are the same at
+       the ``clk`` edge before a load, at the loading edge and at the edge
+       after it, each with a message of its own.
+   * - ``status_sweep`` (with ``framing``)
+     - After one one-beat layer, ``rst_n`` falls 0 to 95 ``clk`` edges
+       after the setup phase of a LAYERS_IN read, once with a 6-cycle
+       reset (shorter than a ``pclk`` cycle) and once with a 100-cycle
+       reset, 192 steps, each with a core reset of its own. Each read must
+       end with 0 or with the value read before the reset, and both must
+       occur.
+   * - ``fetch_sweep`` (with ``apb_reset_even``)
+     - After writes of SCALE 3 and CTRL 1 and their fetch, MASK is written
+       and ``presetn`` falls at ``pclk`` edge -1 to 10 of the fetch that
+       the write starts, 12 steps. CTRL, MASK and SCALE must then read
+       their defaults, enable 0 must hold layers back, and 8 layers at
+       shift 3 must match the vectors.
+   * - ``make status-hold-before``
+     - The checker run (``+test=fetch_sweep,status_sweep``) in the
+       simulator on release 1.2's RTL with this bench must fail, on the
+       status word alone, and still reach BENCH PASS.
+   * - ``make status-hold-check``
+     - The same run on release 1.3's RTL passes with both checkers bound
+       and exercised.
+
+In the working tree on 2026-12-23, ``make status-hold-before`` failed as
+it must, 68 times, first with::
+
+    ERROR: build/eco/status_hold_before/tb/status_hold_check.sv:23: status_data changed from 0x00000001 to 0x00000000 while status_ack_sync is high
+
+and ``make status-hold-check`` passed with ``crossing checkers: 1 on the
+status word over 392 answers, 1 on the configuration copy over 239
+loads``. In the sweep on release 1.3, 31 reads ended with 0 and 161 with
+the value before the reset, and on release 1.2, 94 and 98. The main bench
+passes on release 1.2's RTL as well, as it must, and the configuration
+checker passes on both. A variant of the RTL that loads the copy on the
+raw acknowledge (``load = fetch_req & fetch_ack``) fails the
+configuration checker (``held_shift changed from 5 to 3 in the clk cycles
+around a load``).
+
+Weaknesses of these tests:
+
+- The port-level checks of the sweep cannot see a mixed word, and pass on
+  release 1.2. Only the checkers catch the hazard, and they run in the
+  bench that binds checkers, which does not count at a release.
+- The mutant check flattens the design, so the checkers find no
+  ``apb_regs`` or ``config_fetch`` there and print ``none bound``.
+- The configuration argument rests on the clock ratio: ``fetch_sweep``
+  with the core clock at 3.0 ns fails the configuration checker
+  (``held_enable changed from 1 to 0 in the clk cycles around a load``).
+  It passes at 2.5 ns and at 0.9042 ns. The specification states the
+  ratio that the design needs.
+- ``restart()`` pulls ``rst_n`` low while ``test_mode`` is still 1 after
+  ``core_reset_even``, so a test placed after ``core_reset_even`` in one
+  run fails with ``ingest_ready is high while the core is in reset``.
+  ``status_sweep`` is therefore paired with ``framing``. The bench is
+  left as it is.
+- ``status_sweep`` reads LAYERS_IN, which stays 0 after a reset, so a
+  read that asks again after the reset and returns a later value (design
+  review, H1) reads 0 there and is not caught. A sweep over STATUS with a
+  layer in flight showed it (``read 0x00000001, expected 0 or
+  0x00000003``) but was not kept, because 0x1 is also what a mix of 0x3
+  and 0 gives at the ports.
+- The case that the request of a read drops unanswered and the core
+  answers it late, after ``releasing`` has ended, is not shown: at the
+  specified clocks the late acknowledge falls in time, and no failing case
+  was found.

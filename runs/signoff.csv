@@ -53,6 +53,24 @@ chcomp-eco2,setup_slack_ns,0.029589
 chcomp-eco2,synth_cells,23180
 chcomp-eco2,timed_endpoints,21128
 chcomp-eco2,wire_length_um,332380
+chcomp-eco3,bench_latency_cycles,7540.5
+chcomp-eco3,bench_latency_max_cycles,8099
+chcomp-eco3,bench_layer_cycles,4181
+chcomp-eco3,bench_loop_cycles,8
+chcomp-eco3,bench_report_interval_cycles,522.62
+chcomp-eco3,cell_area_um2,4112.11
+chcomp-eco3,core_area_um2,206419
+chcomp-eco3,die_area_um2,206419
+chcomp-eco3,excepted_endpoints,336
+chcomp-eco3,exceptions,16
+chcomp-eco3,hold_slack_ns,0.012454
+chcomp-eco3,max_delays_ns,0.9042
+chcomp-eco3,period_ns,0.9042
+chcomp-eco3,power_mw,313.687
+chcomp-eco3,setup_slack_ns,0.02959
+chcomp-eco3,synth_cells,23839
+chcomp-eco3,timed_endpoints,21128
+chcomp-eco3,wire_length_um,332295
 chcomp_engine,bench_latency_cycles,7540.5
 chcomp_engine,bench_latency_max_cycles,8099
 chcomp_engine,bench_layer_cycles,4181
