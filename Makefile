@@ -365,6 +365,8 @@ ci:
 	signoff run signoff/chcomp_engine.toml --only $(CI_ENGINE_CHECKS) --out $(BUILD)/signoff/ci-chcomp_engine
 	signoff run signoff/chcomp_eco1.toml --only $(CI_ECO1_CHECKS) --out $(BUILD)/signoff/ci-chcomp-eco1
 	signoff validate signoff/chcomp_eco2.toml
+	signoff run signoff/chcomp_eco3.toml --only $(CI_ECO1_CHECKS) --out $(BUILD)/signoff/ci-chcomp-eco3
+	$(MAKE) status-hold-before status-hold-check
 	$(MAKE) formal-stall-wrap
 	$(MAKE) place-engine
 	$(MAKE) synth place equivalence equivalence-placed check-withdrawn check-floorplan checks
