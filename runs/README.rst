@@ -515,3 +515,48 @@ record says otherwise, in ns. Area is the core area in um².
      - none
      - 0
      - 206,419
+   * - eco3-first, ``eco_status_hold.rst``
+     - chcomp (1.3)
+     - first patch (status word alone): sign-off without bench, drc and record passed every goal (177 added, 146 removed, 0 moved, 854 nets); dropped when the review found the re-asked read (H1); two drc seeds on it stopped unfinished, folders deleted
+     - 0 (+0.0296)
+     - 0
+     - +0.0117
+     - none
+     - n/a
+     - 206,419
+   * - eco3-layout, ``eco_status_hold.rst``
+     - chcomp (1.3)
+     - second patch: the same partial sign-off, every goal met (173 added, 148 removed, 0 moved, 802 nets); bench not yet in
+     - 0 (+0.0296)
+     - 0
+     - +0.0125
+     - none
+     - n/a
+     - 206,419
+   * - eco3-record, ``eco_status_hold.rst``
+     - chcomp (1.3)
+     - whole sign-off, ``--record``, at ``6a9d0e8``: SIGNOFF PASS, 30 checks; frozen 173 added, 148 removed, 0 resized, 0 moved
+     - 0 (+0.0296)
+     - 0
+     - +0.0125
+     - none
+     - 0
+     - 206,419
+   * - eco3-drc-s2010, -s2267, ``drc_windows.rst``
+     - chcomp (1.3)
+     - drc of the status ECO's layout on planned seeds 2010 and 2267: each clean; with the default draw all 59 windows that the ECO touched, counted with ``--start`` (934 of 2,128 in all)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 206,419
+   * - release-1.3, ``release.rst``
+     - both (1.3)
+     - ``make signoff-1.3`` from a clean checkout at ``307935d``, release bars: SIGNOFF PASS for chcomp_engine (29 checks) and chcomp-eco3 (31 checks, record 20 of 20), exit 0 in 89 minutes; every 1.0 to 1.3 database equal to the working build
+     - 0 (+0.0296)
+     - 0
+     - +0.0125
+     - none
+     - 0
+     - 206,419

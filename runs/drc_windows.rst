@@ -215,6 +215,42 @@ touched, on the layout of release 1.2, and none has a marker outside the
 rules that stock blocks break too. The other windows of the top stay a
 sample.
 
+The windows of the status ECO (release 1.3)
+-------------------------------------------
+
+The status ECO (``runs/eco_status_hold.rst``) added 173 cells and removed
+148, and changed the routes of 654 nets against its start DEF. Counted
+with ``--start``, it touched 59 windows, all in and around the status
+bridge, and the default draw of ``eco3-record`` covers 37 of them. Seeds
+were planned from the sign-off command's own ranking on this layout, over
+seeds 1 to 3,999: seeds 2010 and 2267 together cover the other 22, and no
+single seed does. Both draws came out as planned, window for window. (Two
+seeds planned on the first patch's layout, 946 and 2755, were stopped
+unfinished when that layout was dropped, with no verdict, and their
+folders deleted.) Each ran on the layout of release 1.3 as::
+
+    signoff run signoff/chcomp_eco3.toml --only drc --seed N -j 3 --out build/signoff/eco3-drc-sN
+
+Both passed (``PASS  drc  3 of 3 items passed``), in 84 and 82 minutes
+beside the record run, and ``scripts/drc_windows.py`` over the three
+folders gives::
+
+    drc-windows: 934 of 2128 windows covered by 3 runs, 1194 by none
+    drc-windows: the ECO touched 59 windows (173 cells, the wires of 654 nets, 0 rerouted nets gone); 59 covered, 0 not
+
+=====================  ======  ==========  ==========  ==================
+run                    seed    touched     violations  stock markers
+=====================  ======  ==========  ==========  ==================
+``eco3-record``        none    37          0           389,182
+``eco3-drc-s2010``     2010    22, with    0           400,299
+``eco3-drc-s2267``     2267    s2267       0           392,259
+=====================  ======  ==========  ==========  ==================
+
+So the deck has run over every one of the 59 windows that the status ECO
+touched, on the layout of release 1.3, and none has a marker outside the
+rules that stock blocks break too. The other windows of the top stay a
+sample.
+
 Every window of the engine
 --------------------------
 

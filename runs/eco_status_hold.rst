@@ -114,6 +114,12 @@ The mutant scores are those of release 1.2 (93.3% of all and 100% of
 control by the design's own bench); the survivor ``loop_max[6]`` stuck at
 0 stands as before. Coverage is 99.94% of lines and 99.61% of branches.
 
+The ECO touched 59 of the top's 10 um windows (counted with
+``scripts/drc_windows.py --start``). The default draw of ``eco3-record``
+covers 37 of them, and two planned seeds, 2010 and 2267, cover the other
+22. All three draws are clean (runs record, DRC windows, The windows of
+the status ECO).
+
 Release 1.2's figures are those of ``eco2-record`` and ``make
 flat-timing-eco2``; release 1.3's those of ``eco3-record`` and ``make
 flat-timing-eco3`` on it (2026-12-23, 1.8 minutes), both with the engine's

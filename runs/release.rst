@@ -377,3 +377,73 @@ CI (``.ci/run``) passed from a clean clone of ``188ab8c``, with ``build/``
 linked to an empty folder and an empty HOME, in 24 minutes (1,441 s, exit
 0), beside two seeded DRC draws of release 1.2 on 6 cores and the last
 checks of the release run.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``307935d``, the commit of the run below. In a fresh
+clone of it, with ``build/`` linked to an empty folder, ``make signoff-1.3
+SIGNOFF_JOBS=8`` started at 22:16 UTC on 2026-12-23 and ended at 23:45 UTC,
+5,316 seconds (89 minutes), exit status 0, with 14.9 GB in its
+largest process. It built both levels of release 1.0 to their hand-off
+views, ran the engine's sign-off, built the ECOs of releases 1.1 and 1.2
+and then release 1.3's ECO to GDS and views, and ran the sign-off of
+release 1.3 with the release bars and the project's checks of
+``signoff-eco3``. The same machine ran two seeded DRC draws of release 1.3
+on 6 of its 15 cores and CI meanwhile. The verdict lines::
+
+    SIGNOFF PASS chcomp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chcomp-eco3: 31 passed; not applicable: antenna, rebuilt, faults
+
+The build rebuilt every database of releases 1.0, 1.1 and 1.2 byte for
+byte, and those of release 1.3 equal the working build of ``eco3-record``
+(by the first 16 digits of their SHA-256):
+
+==================================================  ====================
+file                                                SHA-256
+==================================================  ====================
+``chcomp_engine/synth/chcomp_engine.v``             ``02754eea96c5cb66``
+``chcomp/synth/chcomp.v``                           ``ad6142b271f60455``
+``chcomp_engine/final/chcomp_engine.def``           ``6f698cfecf17bba7``
+``chcomp/final/chcomp.def``                         ``91a7453eb78b13ee``
+``chcomp_engine/gds/chcomp_engine.gds``             ``21b20026b462f109``
+``chcomp/gds/chcomp.gds``                           ``197a30370b1411df``
+``chcomp_engine/views/...routed.slow.lib``          ``d665c263f78ebb18``
+``eco/stall_counters/synth/chcomp.v``               ``acea435b4025ad44``
+``eco/stall_counters/layout/final/chcomp.def``      ``6b95e4139d11dafc``
+``eco/stall_counters/layout/gds/chcomp.gds``        ``5f0d177261ff9021``
+``eco/scan_chains/layout/final/chcomp.def``         ``9bfb844028111419``
+``eco/scan_chains/layout/gds/chcomp.gds``           ``1e0714e1254d2231``
+``eco/scan_chains/handoff/chcomp/chcomp.v``         ``5b9b6330cfcac342``
+``eco/scan_chains/handoff/chcomp/chcomp.lef``       ``ec6d22b93efd7c17``
+``eco/status_hold/synth/chcomp.v``                  ``92f0e9bc03d69fe5``
+``eco/status_hold/layout/final/chcomp.def``         ``0fca833333e92a85``
+``eco/status_hold/layout/gds/chcomp.gds``           ``0bd5638581df9679``
+``eco/status_hold/handoff/chcomp/chcomp.v``         ``db0aa1123eaac6d9``
+``eco/status_hold/handoff/chcomp/chcomp.lef``       ``ec6d22b93efd7c17``
+==================================================  ====================
+
+The top's LEF of release 1.3 is that of releases 1.0 to 1.2, byte for
+byte, because the ECO changed no pin and the outline.
+
+The run's record check compared its figures with the rows ``chcomp-eco3``
+of ``runs/signoff.csv`` (written by ``eco3-record``) and passed. The
+project's checks of ``signoff-eco3`` in the same run, from its log:
+``equivalence-eco3`` (EQUIVALENT, exit 0), ``status-hold-before`` (release
+1.2's RTL fails on the status word: ``status_data changed from 0x00000001
+to 0x00000000 while status_ack_sync is high``), ``status-hold-check``
+(``crossing checkers: 1 on the status word over 392 answers, 1 on the
+configuration copy over 239 loads``), ``check-eco3`` (5,892 points, 0
+differ), ``check-eco3-frozen`` (148 removed cells, equal to the committed
+table), ``check-scan-eco3`` (0 of 4,661 off chain, longest chain 4,586),
+``flat-timing-eco3`` (func SS setup +15.71 ps, func FF hold +10.82 ps,
+shift SS setup +199.51 ps, shift FF hold +10.82 ps), ``check-handoff-eco3``
+(0 of 6 read-backs failed), ``check-withdrawn-handoff-eco3`` (clean),
+``checks-eco3`` (scan shift of all 34 chains and reset X on the netlists
+and on the RTL, each after its self-test) and the cell share of the final
+netlist (SLVT 4.2%, limit 35%).
+
+CI (``.ci/run``) passed from a clean clone of ``2536e89``, which adds
+release 1.3's bench and checker run to it, with ``build/`` linked to an
+empty folder and an empty HOME, in 18 minutes (1,061 s, exit 0), beside
+the release run.
