@@ -256,7 +256,8 @@ reset register and one cycle in reset. For the APB side to see a core
 reset (reads of core registers then end with 0 at once), ``rst_n`` must
 stay low for at least three ``pclk`` periods (30 ns). A shorter core reset
 resets the core, but a read may then wait for the handshake instead, and
-ends with 0 or with the value from before the reset.
+ends with 0, with the value from before the reset or with one from after
+it (Interface, Where requests meet).
 
 A core reset alone loses the layers in flight and keeps ``CTRL``,
 ``MASK`` and ``SCALE``. After it ends, the core fetches the configuration
@@ -552,9 +553,8 @@ Release 1.3
 
 Release 1.3 holds the status word through a core reset, as an ECO on the
 routed top of release 1.2. A read of a core register that a core reset
-overlaps now ends with 0 or with the value captured before the reset,
-never with a mix of the two, so software need not discard such a read.
-The engine is release 1.0's. For chip integration:
+overlaps now never ends with a mix of two values, so software need not
+discard such a read. The engine is release 1.0's. For chip integration:
 
 =====================  =======================================================
 item                   change from release 1.2

@@ -194,15 +194,17 @@ reset                                       the first access cycle, once the
                                             reset has crossed into ``pclk``
                                             (about 2 ``pclk`` cycles after
                                             ``rst_n`` falls).
-Core reset during a status read             The read ends with 0, or with
-                                            the value captured before the
-                                            reset, never a mix of the two.
-                                            A read that the core answers in
-                                            the first four ``clk`` cycles
-                                            after the reset ends takes the
-                                            value then, which is 0 except in
-                                            a stall counter that has counted
-                                            those cycles.
+Core reset during a status read             The read ends with 0, with the
+                                            value captured before the reset,
+                                            or with the value when the core
+                                            answers after the reset ends,
+                                            never with a mix of two values.
+                                            A read still unanswered once the
+                                            reset has crossed into ``pclk``
+                                            ends with 0 there. A reset too
+                                            short for ``pclk`` to see leaves
+                                            the read waiting for the core's
+                                            answer.
 Ingest during a core reset                  ``ingest_ready`` and the report
                                             outputs are 0 from the third
                                             rising edge of ``clk`` after

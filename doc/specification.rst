@@ -418,10 +418,10 @@ can come in between. The core side of the status read therefore has no
 core reset. Its request synchronizer and its answer register
 (``status_ack``, ``status_data``) follow the request alone, which an APB
 reset lowers, and the word changes only when the core answers a new
-request. A read that a core reset overlaps ends with 0 or with the value
-captured before the reset, never with a mix (Interface, Where requests
-meet). A read that a core reset leaves unanswered ends with 0 as its
-request drops, and never asks again. After power-up the acknowledge and
+request. A read that a core reset overlaps never ends with a mix of two
+values (its outcomes are in Interface, Where requests meet). Once the
+reset has crossed into ``pclk``, a read still waiting for its answer drops
+its request and never asks again. After power-up the acknowledge and
 the request synchronizer settle to 0 within four ``clk`` cycles of the APB
 reset, which holds the request at 0. ``status_data`` keeps its power-up
 value until the first answer, and is only taken with an acknowledge.

@@ -895,7 +895,8 @@ binds checkers (``tb/status_hold_check.sv``), and two runs:
        reset (shorter than a ``pclk`` cycle) and once with a 100-cycle
        reset, 192 steps, each with a core reset of its own. Each read must
        end with 0 or with the value read before the reset, and both must
-       occur.
+       occur (LAYERS_IN is 0 after the reset, so a value from after it is
+       0 too).
    * - ``fetch_sweep`` (with ``apb_reset_even``)
      - After writes of SCALE 3 and CTRL 1 and their fetch, MASK is written
        and ``presetn`` falls at ``pclk`` edge -1 to 10 of the fetch that
@@ -942,12 +943,13 @@ Weaknesses of these tests:
   run fails with ``ingest_ready is high while the core is in reset``.
   ``status_sweep`` is therefore paired with ``framing``. The bench is
   left as it is.
-- ``status_sweep`` reads LAYERS_IN, which stays 0 after a reset, so a
-  read that asks again after the reset and returns a later value (design
-  review, H1) reads 0 there and is not caught. A sweep over STATUS with a
-  layer in flight showed it (``read 0x00000001, expected 0 or
-  0x00000003``) but was not kept, because 0x1 is also what a mix of 0x3
-  and 0 gives at the ports.
+- ``status_sweep`` reads LAYERS_IN, which stays 0 after a reset until the
+  next layer, so a read that the core answers after a short reset reads 0
+  there. The sweep therefore does not show a value from after the reset,
+  which the interface allows (Interface, Where requests meet), nor a read
+  that takes one where it should end with 0 (design review, H1). A sweep
+  over STATUS was not kept, because 0x1 from after the reset is also what
+  a mix of 0x3 and 0 gives at the ports.
 - The case that the request of a read drops unanswered and the core
   answers it late, after ``releasing`` has ended, is not shown: at the
   specified clocks the late acknowledge falls in time, and no failing case

@@ -73,8 +73,8 @@ index 4d32206..ac04e75 100644
 +  // the reset. The short reset lasts less than a pclk cycle, so the core
 +  // leaves it with the read still open, and the long one outlasts the read.
 +  // LAYERS_IN stays 0 after the reset until the next layer, which matters
-+  // because pclk may ask again once the core is back. STATUS would then read
-+  // its new value.
++  // because the core may answer after a short reset ends. STATUS would then
++  // read its new value.
 +  localparam int STATUS_SWEEP_STEPS = 96;
 +  localparam int STATUS_SWEEP_HOLDS [2] = '{6, 100};
 +
