@@ -166,9 +166,9 @@ file                 line content
 case        beats  shifts     content
 ==========  =====  =========  ================================================
 workload    2,048  5          32 random channels, well-formed
-directed    576    5, 3       the path, tie, zero, sat, twopath, repeat,
-                              two edge layers and the rounding layer in
-                              this order, well-formed
+directed    640    5, 3       the path, tie, zero, sat, twopath, repeat,
+                              two edge layers, the rounding layer and the
+                              phase-bound layer in this order, well-formed
 framing     332    5          8 framed layers, see below
 scale       1,024  5, 3       16 random channels at a wider range of levels
                               (3 report saturation in scale.s3.out.hex)
@@ -187,7 +187,10 @@ flag clear; at shift 3 both saturate. The rounding layer is beam 0 alone
 with subbands 1 and 7 set, so that the constant multiply of stage 2 in
 transform lane 1 gets a product whose low 14 bits are 8191, one below a
 rounding half, and the result of that rounding shows in the report at
-shift 5.
+shift 5. The phase-bound layer holds paths at delays 37 and 41 with a real
+``c_max`` and, in beams 1 to 4, one coefficient just above and one just
+below each of the four sector bounds of the phase code, within 1/65536 in
+``65536 * v / u`` (see Verification, Sector bounds of the phase code).
 
 Running the model
 -----------------
@@ -206,6 +209,15 @@ command                                            run time   result
 ``gen_cases.py --check`` generates a fresh copy in a temporary directory and
 exits 1 when any file under ``tests/cases/`` differs, is missing or is not
 generated. Any change to the model must be followed by a regeneration.
+
+The generator also stops when a directed layer no longer does its job. For
+the phase-bound layer it stops unless the model's first two taps are the
+chosen coefficients at delays 37 and 41, ``c_max`` is tap 0 beam 0, each
+test coefficient lies in its band, and neither shift saturates. Run on a
+copy of the model's taps, a coefficient with ``Im`` raised by 1 made it
+stop with "the first two taps are not the designed coefficients at delays
+37 and 41", and the same coefficient taken as the design made it stop with
+"beam 2 at delay 37 is not within 1/65536 above sector bound 2".
 
 ``check_cases.py`` reads the vector files with its own decoder and checks
 them against each other without the model. It checks the digit count of

@@ -214,7 +214,7 @@ cases of the reference model.
        prints the figures.
      - R10, cycle budget
    * - ``directed``
-     - The nine directed layers at shift 5, then all nine again at
+     - The ten directed layers at shift 5, then all ten again at
        shift 3.
      - On the vectors: the path's first tap is delay 37 and taps 2 to 8
        have amplitude 0 on every beam; the tie's first tap is delay 1; the
@@ -222,9 +222,11 @@ cases of the reference model.
        layer (shift 3) set the saturation flag; the repeat layer picks a
        delay twice; the two edge layers, whose transform reaches exactly
        -32767 at delay 2 and -32768 at delay 0, set the flag at shift 3
-       only. The rounding layer has no rule of its own (see Mutants).
-       Counters.
-     - R1, R11, S1, S2, all-zero layer, rounding layer
+       only. The rounding layer has no rule of its own (see Mutants). The
+       phase-bound layer's first two words are delays 37 and 41, and at
+       shift 5 beams 1 to 4 carry codes 1, 6, 11, 12 in word 0 and 0, 9,
+       6, 3 in word 1 (see Sector bounds of the phase code). Counters.
+     - R1, R11, S1, S2, all-zero layer, rounding layer, sector bounds
    * - ``framing``
      - The framing stream twice, the second time with the source idling
        after 30% of the beats.
@@ -397,6 +399,10 @@ run                  CPU (s)
 ``engines``          0.99
 ===================  =========
 
+The directed case held nine layers then. With the phase-bound layer as its
+tenth, ``directed`` took 0.20 s of CPU in run ``bench-phase-1``, on another
+machine; the other runs were not timed again there.
+
 Seen to fail
 ------------
 
@@ -472,6 +478,15 @@ the rest.
    * - Rounding constant 8194 in the stage 2 multiply of transform lane 1
      - ``directed``
      - ``report mismatch on directed layer 8``
+   * - Directed reports at shift 5, layer 9 word 0 beam 2 phase code set
+       from 6 to 7
+     - ``directed``
+     - ``vector: the phase-bound layer's codes on the two sides of sector
+       bound 2 are not 6 and 9``
+   * - Second sector bound 43794 in place of 43790: ``+ (u <<< 1)`` in
+       place of ``- (u <<< 1)`` in its lower partial sum in ``quantizer``
+     - ``directed``
+     - ``report mismatch on directed layer 9``
    * - The transform's clock gate enabled always
      - all twelve
      - ``clock gate chcomp_tb.dut.u_engine0.u_transform.u_gate.u_icg runs
@@ -620,7 +635,7 @@ engine's survivors are now caught:
      - Only products whose low 14 bits are 8190 or 8191 tell the two
        apart, and in 9,000 random channel layers run through the model with
        and without the change no report differed at either shift. The
-       directed case now ends with a rounding layer, one beam
+       directed case holds a rounding layer, one beam
        with two subbands set. After the pre-rotation by r = 2, subband 1
        reaches that multiply as a value with im - re = -705, and 11585 x
        -705 leaves 8191 in the low bits. Subband 7 was chosen with the model
@@ -740,6 +755,51 @@ did not close, because the gated clock and the free clock input leave
 unreachable start states that would need more invariants. The run took
 11 minutes on one core. Sign-off does not run it, so the mutant stays a
 survivor in sign-off's count.
+
+Sector bounds of the phase code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fault that moves one of the four sector bounds ``T`` changes only the
+phase code of a coefficient whose ``65536 * v / u`` lies between the old
+and the new bound. One such fault is ``+ (u <<< 1)`` in place of
+``- (u <<< 1)`` in the lower partial sum of the second bound in
+``quantizer``, which makes that bound 43794 in place of 43790. At random
+angles about 3 in 100,000 coefficients fall between the two (four bands of
+4.2e-5 rad in a turn). Counted with the model, none of the 9,856
+coefficients that the other layers of the top's cases quantize, at each
+case's shifts, does.
+
+The directed case's tenth layer, the phase-bound layer
+(``phase_bound_layer`` in ``model/gen_cases.py``), is built for this. It
+holds two on-grid paths at delays 37 and 41. They are 4 apart, where the
+kernel is zero, so the pursuit takes them apart exactly and the taps are
+the chosen integers. Beam 0 of delay 37 is ``c_max = (8000, 0)``. Against a
+real ``c_max``, ``z`` has the ratio ``v / u`` of the coefficient itself.
+Beams 1 to 4 of delay 37 then hold one coefficient with ``65536 * v - T *
+u`` in ``[0, u)`` for each bound in turn, in quadrants I to IV. Beams 1 to
+4 of delay 41 hold one with it in ``[-u, 0)``, in quadrants IV to I. Each
+lies within 1/65536 of its bound in ``65536 * v / u``, so any change of a
+bound by 1 or more moves one of them into the other sector. The generator
+fails unless the model's taps are these coefficients and each lies in its
+band. The layer does not saturate at either shift.
+
+Results:
+
+* The fault above, on a scratch copy of the RTL, fails ``directed`` with
+  ``report mismatch on directed layer 9``. The same copy passed
+  ``directed`` with the vectors and bench from before this layer. Both
+  were sign-off bench runs with ``directed`` alone.
+* In the model (``model/gen_cases.py``'s layer and ``report_from_result``
+  with each bound changed in turn), raising or lowering any of the four
+  bounds by 1 or by 4 changes the layer's report at shift 5. At shift 3,
+  where the taps are four times larger and rounded apart, all of these
+  change it but the fourth bound lowered by 1 or by 4. These model results
+  were not simulated.
+* Weakness: the layer leaves out the exact bound, ``65536 * v = T * u``, so
+  it does not tell ``>=`` from ``>`` in the compare. Against a real
+  ``c_max`` the first bound needs ``Re c`` to be a multiple of 16384 and the
+  second and third a multiple of 32768, beyond a coefficient's range. The
+  fourth needs a multiple of 256 and could be met, but is not.
 
 Running the bench
 -----------------

@@ -159,6 +159,78 @@ def stage2_low_bits(layer):
     return (model.TWIDDLE_32[4][0] * (rotated[1] - rotated[0])) % model.ONE
 
 
+def phase_bound_point(bound, above, magnitude):
+    """Return (u, v), |c| nearest magnitude, with 65536 v - T u in [0, u) or [-u, 0).
+
+    bound counts from 0 here; the documents number the sector bounds 1 to 4.
+
+    Against a real c_max, z has the ratio v / u of c, so such a coefficient
+    lies within 1/65536 of the sector bound T = PHASE_THRESHOLDS[bound] in
+    65536 v / u, above it or below it. Any change of T, by 1 or more, then
+    moves the coefficient to the other sector.
+    """
+    t = model.PHASE_THRESHOLDS[bound]
+    best = None
+    for u in range(1, 32768):
+        v = -(-t * u // 65536) if above else (t * u - 1) // 65536
+        excess = 65536 * v - t * u
+        if v > 32767 or not (0 <= excess < u if above else -u <= excess < 0):
+            continue
+        error = abs(math.hypot(u, v) - magnitude)
+        if best is None or error < best[0]:
+            best = (error, (u, v))
+    return best[1]
+
+
+def in_quadrant(point, quadrant):
+    u, v = point
+    return [(u, v), (-u, v), (-u, -v), (u, -v)][quadrant]
+
+
+# The phase-bound layer: paths at delays 37 and 41, 4 apart, where the kernel
+# is zero, so the pursuit takes them apart exactly. Beam 0 of delay 37 is
+# c_max, real. Beams 1 to 4 of delay 37 hold one coefficient just above each
+# of the four sector bounds, in quadrants I to IV, and beams 1 to 4 of delay
+# 41 one just below each, in quadrants IV to I.
+PHASE_C_MAX = (8000, 0)
+PHASE_MAGNITUDE = 6000
+
+
+def phase_bound_taps():
+    above = [in_quadrant(phase_bound_point(k, True, PHASE_MAGNITUDE), k) for k in range(4)]
+    below = [in_quadrant(phase_bound_point(k, False, PHASE_MAGNITUDE), 3 - k) for k in range(4)]
+    return {37: [PHASE_C_MAX] + above + [(0, 0)] * 3, 41: [(0, 0)] + below + [(0, 0)] * 3}
+
+
+def phase_bound_layer():
+    taps = phase_bound_taps()
+    return to_samples([[sum(complex(*taps[d][b]) * tone(n, d) for d in taps) for n in range(model.SUBBANDS)]
+                       for b in range(model.BEAMS)])
+
+
+def phase_bound_misses(run):
+    """List what keeps the phase-bound layer from testing every bound on both sides."""
+    misses = []
+    expected = phase_bound_taps()
+    if [(d, c) for d, c in run["taps"][:2]] != [(d, expected[d]) for d in (37, 41)]:
+        misses.append("the first two taps are not the designed coefficients at delays 37 and 41")
+        return misses
+    if model.strongest(run["taps"])[:2] != (0, 0):
+        misses.append("c_max is not tap 0 beam 0")
+        return misses
+    c_max = run["taps"][0][1][0]
+    for tap, above in ((0, True), (1, False)):
+        for bound in range(4):
+            c = run["taps"][tap][1][bound + 1]
+            z = (c[0] * c_max[0] + c[1] * c_max[1], c[1] * c_max[0] - c[0] * c_max[1])
+            u, v = abs(z[0]), abs(z[1])
+            excess = 65536 * v - model.PHASE_THRESHOLDS[bound] * u
+            if not (0 <= excess < u if above else -u <= excess < 0):
+                misses.append("beam %d at delay %d is not within 1/65536 %s sector bound %d" %
+                              (bound + 1, run["taps"][tap][0], "above" if above else "below", bound + 1))
+    return misses
+
+
 def random_layers(seed, count, low, high):
     rng = random.Random(seed)
     return [channel_layer(rng, rng.uniform(low, high)) for _ in range(count)]
@@ -280,7 +352,13 @@ def generate(directory):
     rounding = rounding_layer()
     expect(stage2_low_bits(rounding) == model.HALF - 1, "rounding layer misses the rounding half in stage 2")
 
-    directed = [path, tie, zero, full, two_path, repeat] + edges + [rounding]
+    phase = phase_bound_layer()
+    run = model.run_engine(model.beats_from_layer(phase), 5)
+    misses = phase_bound_misses(run)
+    expect(not misses and not run["saturated"], "phase-bound layer: %s" % "; ".join(misses or ["saturates"]))
+    expect(not model.run_engine(model.beats_from_layer(phase), 3)["saturated"], "phase-bound layer saturates at shift 3")
+
+    directed = [path, tie, zero, full, two_path, repeat] + edges + [rounding, phase]
     outputs = write_top_case(directory, "directed", well_formed(directed), [5, 3])
     side = [[word >> 63 for word in words] for _, _, words in outputs[5]]
     expect(side[3][6] == 1 and side[4][6] == 0 and outputs[3][4][2][6] >> 63 == 1, "directed saturation flags")

@@ -1220,16 +1220,19 @@ module chcomp_tb;
     logic [63:0] word;
     int delay;
     bit repeated;
+    // q, 8 - q, 8 + q and 16 - q in quadrants I to IV, with q = j just above the j-th sector bound and j - 1 just below
+    logic [3:0] phase_bound_code [2][4] = '{'{4'd1, 4'd6, 4'd11, 4'd12}, '{4'd0, 4'd9, 4'd6, 4'd3}};
 
     first = case_first["directed"];
     count = case_count["directed"];
-    if (count != 9) begin
-      fail("the directed case must hold its nine layers");
+    if (count != 10) begin
+      fail("the directed case must hold its ten layers");
     end
 
     // What the specification says of each directed layer, held on the
     // vectors in their stated order: path, tie, zero, sat, twopath, repeat,
-    // the two edge layers and the rounding layer, which has no rule of its own.
+    // the two edge layers, the rounding layer, which has no rule of its own,
+    // and the phase-bound layer.
     for (int tap = 1; tap < TAPS; tap++) begin
       word = layer_words[first][5][tap];
       for (int beam = 0; beam < BEAMS; beam++) begin
@@ -1264,6 +1267,20 @@ module chcomp_tb;
       if (layer_words[first + edge_index][5][6][63] || !layer_words[first + edge_index][3][6][63]) begin
         fail("vector: the edge layers must saturate at shift 3 only");
       end
+    end
+    // The phase-bound layer at shift 5: against a real c_max, beams 1 to 4 of
+    // word 0 (delay 37) lie just above the first to fourth sector bound, in
+    // quadrants I to IV, and those of word 1 (delay 41) just below them, in
+    // quadrants IV to I.
+    for (int bound = 0; bound < 4; bound++) begin
+      if (layer_words[first + 9][5][0][7 * (bound + 1) +: 4] != phase_bound_code[0][bound]
+          || layer_words[first + 9][5][1][7 * (bound + 1) +: 4] != phase_bound_code[1][bound]) begin
+        fail($sformatf("vector: the phase-bound layer's codes on the two sides of sector bound %0d are not %0d and %0d",
+                       bound + 1, phase_bound_code[0][bound], phase_bound_code[1][bound]));
+      end
+    end
+    if (layer_words[first + 9][5][0][62:56] != 7'd37 || layer_words[first + 9][5][1][62:56] != 7'd41) begin
+      fail("vector: the phase-bound layer's first two taps are not delays 37 and 41");
     end
 
     watchdog_cycles = 30000;
